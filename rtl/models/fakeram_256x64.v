@@ -1,0 +1,25 @@
+// ============================================================================
+// fakeram_256x64.v -- Simulation model of the 256x64 single-port RAM
+// ============================================================================
+
+module fakeram_256x64 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input      [7:0]  addr_in,
+  input      [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] memory [0:255];
+
+  // Read or write, read data held while idle
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      else
+        rd_out <= memory[addr_in];
+    end
+
+endmodule

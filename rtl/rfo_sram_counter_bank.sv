@@ -1,0 +1,63 @@
+// ============================================================================
+// rfo_sram_counter_bank.sv -- Counter bank macro with its BIST collar
+// ============================================================================
+
+module rfo_sram_counter_bank (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic        bist_busy,
+  input  logic        bist_rd_en,
+  input  logic [6:0]  bist_rd_addr,
+  input  logic        bist_wr_en,
+  input  logic [6:0]  bist_wr_addr,
+  input  logic        bist_wr_value,
+  output logic [63:0] bist_rd_data
+);
+
+  logic        data_select;
+  logic        enable_select;
+  logic        macro_rd_en;
+  logic [6:0]  macro_rd_addr;
+  logic        macro_wr_en;
+  logic [6:0]  macro_wr_addr;
+  logic [63:0] macro_wr_data;
+  logic [63:0] macro_rd_data;
+  logic [63:0] bypass_data;
+
+  // Collar selects
+  // In scan mode the enables take the BIST side, which the controller holds
+  // off, while address and data stay functional so the bypass observes them.
+  assign data_select   = bist_busy & ~scan_mode;
+  assign enable_select = bist_busy | scan_mode;
+
+  // Input muxes
+  assign macro_rd_en   = enable_select ? bist_rd_en : rd_en;
+  assign macro_wr_en   = enable_select ? bist_wr_en : wr_en;
+  assign macro_rd_addr = data_select ? bist_rd_addr : rd_addr;
+  assign macro_wr_addr = data_select ? bist_wr_addr : wr_addr;
+  assign macro_wr_data = data_select ? {64{bist_wr_value}} : wr_data;
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (macro_rd_en),
+    .raddr_in  (macro_rd_addr),
+    .rdata_out (macro_rd_data),
+    .wen_in    (macro_wr_en),
+    .waddr_in  (macro_wr_addr),
+    .wdata_in  (macro_wr_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  // Scan bypass and read data
+  assign bypass_data  = wr_data ^ 64'({rd_en, wr_en, rd_addr, wr_addr});
+  assign rd_data      = scan_mode ? bypass_data : macro_rd_data;
+  assign bist_rd_data = macro_rd_data;
+
+endmodule

@@ -1,0 +1,56 @@
+// ============================================================================
+// rfo_sram_template.sv -- Header template macro with its BIST collar
+// ============================================================================
+
+module rfo_sram_template (
+  input  logic         clk,
+  input  logic         scan_mode,
+  input  logic         en,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+  input  logic         bist_busy,
+  input  logic         bist_read,
+  input  logic         bist_write,
+  input  logic [5:0]   bist_addr,
+  input  logic         bist_value,
+  output logic [255:0] bist_rdata
+);
+
+  logic         data_select;
+  logic         enable_select;
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
+  logic [255:0] macro_wdata;
+  logic [255:0] macro_rdata;
+  logic [255:0] bypass_data;
+
+  // Collar selects
+  // In scan mode the enables take the BIST side, which the controller holds
+  // off, while address and data stay functional so the bypass observes them.
+  assign data_select   = bist_busy & ~scan_mode;
+  assign enable_select = bist_busy | scan_mode;
+
+  // Input muxes
+  assign macro_ce    = enable_select ? (bist_read | bist_write) : en;
+  assign macro_we    = enable_select ? bist_write : we;
+  assign macro_addr  = data_select ? bist_addr : addr;
+  assign macro_wdata = data_select ? {256{bist_value}} : wdata;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // Scan bypass and read data
+  assign bypass_data = wdata ^ 256'({en, we, addr});
+  assign rdata       = scan_mode ? bypass_data : macro_rdata;
+  assign bist_rdata  = macro_rdata;
+
+endmodule
