@@ -380,10 +380,12 @@ command runs only when its answer has a place in the answer queue.
 
 A counter command (READ, WRITE or READ_CLEAR of a counter) takes the place of
 one input beat, so it is ordered with the packet stream. It sees every packet
-accepted before the command packet, and may also see packets whose first beat
-was accepted in the 8 cycles after the command packet's last beat. A counted
-packet is never lost nor counted twice across a READ_CLEAR: it appears either
-in the value returned or in the word left behind.
+accepted before the command packet. It may also see packets accepted after
+the command packet, up to the cycle in which its slot is taken. With the
+command and answer queues empty, those are at most the packets whose first
+beat was accepted in the 8 cycles after the command packet's last beat. A
+counted packet is never lost nor counted twice across a READ_CLEAR: it
+appears either in the value returned or in the word left behind.
 
 7 Requests that meet
 ====================

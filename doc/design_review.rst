@@ -1,0 +1,210 @@
+.. ============================================================================
+.. design_review.rst -- Readfield-OAM plan review findings
+.. ============================================================================
+
+============================
+Readfield-OAM Design Review
+============================
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. They worked concrete cases through it and
+reported only faults that they could show, each with its failing case. A second
+review of the plan added R11 to R16. Every fix is part of the design as the
+Readfield-OAM Design Specification describes it, and section numbers below
+refer to that document. No requirement was eased.
+
+1 Findings
+==========
+
+The findings are listed below. A testbench run is named by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A one-beat configuration packet on tunnel 3 asks to read and clear
+       tunnel 517, color 1. Its P1 counter access uses tunnel 3 from the
+       sideband, because the target is decoded only in P2, and the clear zeroes
+       a live counter. Back-to-back traffic leaves no later slot.
+     - high
+     - A counter command takes a command slot of its own in P1, with the
+       command's {color, tunnel}, which orders it with the stream. Configuration
+       packets are recognized in P0 and issue no counter access (Sections 3.3
+       and 3.4).
+     - ``+test=counters``: READ and READ_CLEAR of one tunnel from a
+       configuration packet on another, back-to-back traffic on both, gaps of
+       1 to 8 cycles. Prints ``counter_read_cycles``.
+   * - R2
+     - Single-beat packets on tunnels 5, 6, 5 (and 5, 6, 7, 5) in consecutive
+       cycles. The third read misses the first write, which has already left
+       the result register, and that register holds tunnel 6. One packet and
+       its bytes are lost.
+     - high
+     - A read misses the writes of three slots. The result register covers
+       the slot one ahead and a two-entry write history the other two. The
+       macro model returns the old word on a same-edge read and write
+       (Section 3.4).
+     - ``+test=counters``: hit distances 1, 2, 3 and 4 on one word and on one
+       bank at minimum packet size, counts checked against the model.
+   * - R3
+     - ``m_axis_tready`` low for one cycle. With a registered ready and a
+       two-entry output skid, a beat is taken twice when ready rises and lost
+       when it falls, and a frozen P0 loses the beat accepted in the reaction
+       cycle.
+     - high
+     - ``m_axis_tready`` loads only the output register and its skid. P1 to
+       P5 never stall, and admission into P1 takes a credit from the output
+       buffer (R11). ``s_axis_tready`` comes from the fill level of the
+       two-entry P0 skid (Sections 2.3 and 3.8).
+     - ``+test=backpressure``: random and worst-case ``m_axis_tready``
+       patterns (single-cycle drops, long stalls, alternate cycles) with input
+       every cycle, each beat checked once and in order.
+   * - R4
+     - A VLAN-tagged delay query (label offset 18, two labels) has its
+       transmit stamp at bytes 58 to 65, across the beat edge, and a deeper
+       stack puts stamps wholly in the second beat. A plan made per beat
+       writes 6 of 8 bytes, and a value taken again for the second beat is
+       65,535 ns wrong when the nanoseconds carry between the two parts.
+     - high
+     - The field plan belongs to the packet, in packet byte offsets, and each
+       value is latched once. A split field takes one position in each beat
+       with the same value (Section 3.5).
+     - ``+test=fields``: label offsets 14, 18, 22 and 24 with one to eight
+       labels, delay and combined messages whose stamps and counters cross the
+       beat edge, and offset 25.
+   * - R5
+     - ``rst_n`` asserted as beat 10 of a 24-beat packet is taken. After the
+       reset, beat 13 is read as a first beat, its payload is scanned as labels
+       and counted on a garbage tunnel, and beats 13 to 24 are appended to the
+       packet left open at the output.
+     - high
+     - ``tuser`` bit 31 marks a first beat, and after a reset the input
+       discards beats until one. A packet open at the output is cut, and the
+       traffic manager drops an open packet on a first beat. Both stream ports
+       are held idle while the reset is asserted (Sections 3.2 and 6).
+     - ``+test=reset``: reset in mid-packet with the parser not reset, and an
+       access in the first cycle after the reset ends.
+   * - R6
+     - BIST started by configuration while probes are enabled. The generator
+       reads March data (all ones after an up element) as enabled, due
+       sessions and sends all-ones probes, responses during the result-store
+       run overflow the queue, and a second start during a run is undefined.
+     - medium
+     - A start is accepted only with CONTROL bit 0 clear and no controller
+       busy. Otherwise a command is answered REFUSED and a pin start is
+       ignored. A running controller's unit drops and counts its updates and
+       responses, and the generator stops while its macros are under test
+       (Section 8.2).
+     - ``+test=bist``: BIST started in mid-traffic with the generator off and
+       on, a second start while busy, and ``bist_start`` during a run started
+       by configuration. Prints ``bist_cycles``.
+   * - R7
+     - After BIST or a FILL the result store holds zeros, so the minimum of
+       every session stays at 0 ns.
+     - medium
+     - A valid bit in the status byte, zero when the entry is written as
+       zero. An entry without it takes its first delay into last, minimum and
+       maximum (Section 3.11).
+     - ``+test=results``: FILL, then a first response for a session, then
+       larger and smaller delays.
+   * - R8
+     - The bands of 72, 100 and 84 um add to 256 um in a 245 um core, and the
+       south band needs 147 of the 153 um of width.
+     - high
+     - The middle band takes the remaining height, about 89 um. The result
+       store stands flush with the west edge, the stream pins stay within the
+       middle band, and the south channels are set from the pin counts
+       (Sections 10 and 11.2).
+     - Floorplan run: placed macros and pins read back by the project's
+       floorplan check, and global-route congestion of the middle band.
+   * - R9
+     - A result-store update done in two cycles runs from ``rd_out`` through
+       the read-data mux, the compare and the collar input mux to ``wd_in``,
+       two collar gates on one path.
+     - high
+     - No macro output reaches a macro input without a register between
+       them. The result store reads at edge *k*, registers the entry and
+       writes at *k* + 2 (Section 3.11).
+     - Collar-depth check on the synthesized netlist, which fails on any path
+       through two collar gates.
+   * - R10
+     - The plan's own registers add to about 7,300 flops before the side
+       units and about 10,200 in all, plus up to 1,792 observe flops for the
+       macro outputs. Chains are then 640 to 750 flops, and the outline at 52%
+       is too small.
+     - medium
+     - Cells, flops and area are taken unit by unit from the trial synthesis,
+       and the outline is derived from them. The scan bypass of a macro uses
+       its own write data and needs no observe flops (Sections 9 and
+       11.1).
+     - Trial synthesis report, with cells, flops and area by unit, and the
+       outline derivation of Section 11.1.
+   * - R11
+     - The traffic manager waits for ``m_axis_tvalid`` before it raises
+       ``m_axis_tready``, as the interface allows. With the pipeline stalled
+       on the registered ready and the output empty, nothing moves again.
+     - high
+     - P1 to P5 never stall. Admission into P1 is credit-based from the
+       output buffer's registered fill level, so beats keep moving until the
+       output buffer is full, whatever ``m_axis_tready`` does (Section 2.3).
+     - ``+test=backpressure``: ``m_axis_tready`` held low until
+       ``m_axis_tvalid`` rises, at every point in a packet.
+   * - R12
+     - Idle cycles inside an input packet (``s_axis_tvalid`` gaps) are taken
+       as bubbles, and a generated packet is placed in the middle of a user
+       packet on the output.
+     - high
+     - Idle cycles are used only while no input packet is open, and
+       ``s_axis_tready`` is held low until every bubble of the generated
+       packet has been admitted (Section 3.2).
+     - ``+test=probes``: probes and answers with ``tvalid`` gaps inside and
+       between input packets, no generated beat inside an open packet.
+   * - R13
+     - An update reads a result entry at *k* and writes it at *k* + 2. A
+       configuration write at *k* + 1 (a clear, for example) is overwritten
+       and lost. The walk's write-back of ``next_due`` does the same to a
+       configuration write of a session word.
+     - medium
+     - A configuration write starts only when no update or write-back lies
+       between its read and its write. Later updates see the written value,
+       from the macro or through the forwarding path (Sections 3.11 and
+       3.12).
+     - ``+test=results``: WRITE, WRITE_WIDE and FILL of result entries during
+       updates of the same session, and session-word writes while the walk
+       runs.
+   * - R14
+     - With the GAL as the eighth label, the R flag is at byte 36 of the
+       aligned window, outside a 36-byte window. At label offset 28 it is also
+       in the next beat.
+     - high
+     - The scanner aligns 40 bytes and handles label offsets up to 24. The R
+       flag then always lies in the window and in the first beat. A packet with a
+       larger offset is counted and passed unchanged (Section 3.3).
+     - ``+test=fields``: the GAL as the eighth label at label offset 24, and
+       offset 25 passed unchanged.
+   * - R15
+     - A configuration packet arrives while a command is pending, and nothing
+       says whether it waits, is dropped or overtakes.
+     - medium
+     - A command queue of depth 4 and an answer queue. After each ``tlast``
+       ``s_axis_tready`` is held low while the queues lack room, and a command
+       runs only when its answer has a place (Section 3.9).
+     - ``+test=config``: back-to-back configuration packets with long
+       ``m_axis_tready`` stalls, every command answered once and in order.
+   * - R16
+     - Neither scan nor BIST tests the functional inputs of the memory
+       collars. BIST drives the BIST side, and in scan mode the collars also
+       select the BIST side.
+     - medium
+     - In scan mode the collars select the functional data and address and
+       force only the enables off. Address and enables are folded by XOR into
+       the bypass data, so capture observes every functional input (Sections
+       3.13 and 9).
+     - Collar-depth check on the synthesized netlist, and the scan shift
+       simulation through every chain.
