@@ -27,6 +27,7 @@ module rfo_sram_counter_bank (
   logic        macro_wr_en;
   logic [6:0]  macro_wr_addr;
   logic [63:0] macro_wr_data;
+  logic [63:0] bist_wr_data;
   logic [63:0] macro_rd_data;
   logic [63:0] bypass_data;
 
@@ -37,11 +38,42 @@ module rfo_sram_counter_bank (
   assign enable_select = bist_busy | scan_mode;
 
   // Input muxes
-  assign macro_rd_en   = enable_select ? bist_rd_en : rd_en;
-  assign macro_wr_en   = enable_select ? bist_wr_en : wr_en;
-  assign macro_rd_addr = data_select ? bist_rd_addr : rd_addr;
-  assign macro_wr_addr = data_select ? bist_wr_addr : wr_addr;
-  assign macro_wr_data = data_select ? {64{bist_wr_value}} : wr_data;
+  assign bist_wr_data = {64{bist_wr_value}};
+
+  rfo_collar_mux u_collar_rd_en (
+    .select    (enable_select),
+    .primary   (rd_en),
+    .alternate (bist_rd_en),
+    .result    (macro_rd_en)
+  );
+
+  rfo_collar_mux u_collar_wr_en (
+    .select    (enable_select),
+    .primary   (wr_en),
+    .alternate (bist_wr_en),
+    .result    (macro_wr_en)
+  );
+
+  rfo_collar_mux #(.WIDTH(7)) u_collar_rd_addr (
+    .select    (data_select),
+    .primary   (rd_addr),
+    .alternate (bist_rd_addr),
+    .result    (macro_rd_addr)
+  );
+
+  rfo_collar_mux #(.WIDTH(7)) u_collar_wr_addr (
+    .select    (data_select),
+    .primary   (wr_addr),
+    .alternate (bist_wr_addr),
+    .result    (macro_wr_addr)
+  );
+
+  rfo_collar_mux #(.WIDTH(64)) u_collar_wr_data (
+    .select    (data_select),
+    .primary   (wr_data),
+    .alternate (bist_wr_data),
+    .result    (macro_wr_data)
+  );
 
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
@@ -57,7 +89,13 @@ module rfo_sram_counter_bank (
 
   // Scan bypass and read data
   assign bypass_data  = wr_data ^ 64'({rd_en, wr_en, rd_addr, wr_addr});
-  assign rd_data      = scan_mode ? bypass_data : macro_rd_data;
   assign bist_rd_data = macro_rd_data;
+
+  rfo_collar_mux #(.WIDTH(64)) u_collar_rd_data (
+    .select    (scan_mode),
+    .primary   (macro_rd_data),
+    .alternate (bypass_data),
+    .result    (rd_data)
+  );
 
 endmodule

@@ -20,10 +20,12 @@ module rfo_sram_result (
 
   logic         data_select;
   logic         enable_select;
+  logic         bist_enable;
   logic         macro_ce;
   logic         macro_we;
   logic [7:0]   macro_addr;
   logic [127:0] macro_wdata;
+  logic [127:0] bist_wdata;
   logic [127:0] macro_rdata;
   logic [127:0] bypass_data;
 
@@ -34,10 +36,36 @@ module rfo_sram_result (
   assign enable_select = bist_busy | scan_mode;
 
   // Input muxes
-  assign macro_ce    = enable_select ? (bist_read | bist_write) : en;
-  assign macro_we    = enable_select ? bist_write : we;
-  assign macro_addr  = data_select ? bist_addr : addr;
-  assign macro_wdata = data_select ? {128{bist_value}} : wdata;
+  assign bist_enable = bist_read | bist_write;
+  assign bist_wdata  = {128{bist_value}};
+
+  rfo_collar_mux u_collar_en (
+    .select    (enable_select),
+    .primary   (en),
+    .alternate (bist_enable),
+    .result    (macro_ce)
+  );
+
+  rfo_collar_mux u_collar_we (
+    .select    (enable_select),
+    .primary   (we),
+    .alternate (bist_write),
+    .result    (macro_we)
+  );
+
+  rfo_collar_mux #(.WIDTH(8)) u_collar_addr (
+    .select    (data_select),
+    .primary   (addr),
+    .alternate (bist_addr),
+    .result    (macro_addr)
+  );
+
+  rfo_collar_mux #(.WIDTH(128)) u_collar_wdata (
+    .select    (data_select),
+    .primary   (wdata),
+    .alternate (bist_wdata),
+    .result    (macro_wdata)
+  );
 
   fakeram_256x128 u_macro (
     .clk     (clk),
@@ -50,7 +78,13 @@ module rfo_sram_result (
 
   // Scan bypass and read data
   assign bypass_data = wdata ^ 128'({en, we, addr});
-  assign rdata       = scan_mode ? bypass_data : macro_rdata;
   assign bist_rdata  = macro_rdata;
+
+  rfo_collar_mux #(.WIDTH(128)) u_collar_rdata (
+    .select    (scan_mode),
+    .primary   (macro_rdata),
+    .alternate (bypass_data),
+    .result    (rdata)
+  );
 
 endmodule

@@ -1,0 +1,30 @@
+// ============================================================================
+// collar_depth_bad.v -- Read data through two collar gates
+// ============================================================================
+
+module collar_bad (clk, scan_mode, bist_busy, en, addr, wdata, rdata);
+  input clk;
+  input scan_mode;
+  input bist_busy;
+  input en;
+  input [1:0] addr;
+  input wdata;
+  output rdata;
+  wire select_n;
+  wire bypass;
+  wire macro_ce;
+  wire [1:0] macro_addr;
+  wire macro_wdata;
+  wire macro_rdata;
+  wire macro_rdata_n;
+
+  INVx1_ASAP7_75t_R _1_ (.A(scan_mode), .Y(select_n));
+  XOR2x2_ASAP7_75t_R _2_ (.A(wdata), .B(en), .Y(bypass));
+  AO22x1_ASAP7_75t_R \u_wrap.u_collar_en.g_bit[0].u_cell  (.A1(bist_busy), .A2(scan_mode), .B1(en), .B2(select_n), .Y(macro_ce));
+  AO22x1_ASAP7_75t_R \u_wrap.u_collar_addr.g_bit[0].u_cell  (.A1(1'b0), .A2(bist_busy), .B1(addr[0]), .B2(select_n), .Y(macro_addr[0]));
+  AO22x1_ASAP7_75t_R \u_wrap.u_collar_addr.g_bit[1].u_cell  (.A1(1'b0), .A2(bist_busy), .B1(addr[1]), .B2(select_n), .Y(macro_addr[1]));
+  AO22x1_ASAP7_75t_R \u_wrap.u_collar_wdata.g_bit[0].u_cell  (.A1(bist_busy), .A2(bist_busy), .B1(wdata), .B2(select_n), .Y(macro_wdata));
+  fakeram_256x64 \u_wrap.u_macro  (.clk(clk), .ce_in(macro_ce), .we_in(1'b0), .addr_in({ 6'b000000, macro_addr }), .wd_in(macro_wdata), .rd_out(macro_rdata));
+  INVx1_ASAP7_75t_R _3_ (.A(macro_rdata), .Y(macro_rdata_n));
+  OAI22x1_ASAP7_75t_R _4_ (.A1(macro_rdata_n), .A2(scan_mode), .B1(bypass), .B2(select_n), .Y(rdata));
+endmodule
