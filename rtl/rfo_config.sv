@@ -2,7 +2,7 @@
 // rfo_config.sv -- configuration commands, registers and answers
 // ============================================================================
 
-module rfo_config #(parameter int TS_POSITIONS = 8) (
+module rfo_config #(parameter int TS_POSITIONS = 4) (
   input  logic         clk,
   input  logic         rst,
   input  logic         cmd_valid,

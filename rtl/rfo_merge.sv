@@ -5,7 +5,7 @@
 module rfo_merge
   import rfo_pkg::*;
 #(
-  parameter int TS_POSITIONS = 8
+  parameter int TS_POSITIONS = 4
 ) (
   input  logic                          clk,
   input  logic                          rst,

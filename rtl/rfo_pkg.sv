@@ -11,6 +11,7 @@ package rfo_pkg;
   localparam int TEMPLATES        = 64;
   localparam int MAX_LABEL_OFFSET = 24;
   localparam int SCAN_WINDOW      = 40;
+  localparam int LABEL_POSITIONS  = MAX_LABEL_OFFSET + 29;
   localparam int SCAN_CHAINS      = 16;
   localparam int CMD_QUEUE_DEPTH  = 4;
   localparam int DELAY_QUEUE_DEPTH = 4;

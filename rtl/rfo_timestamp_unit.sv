@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rfo_timestamp_unit #(
-  parameter int TS_POSITIONS = 8
+  parameter int TS_POSITIONS = 4
 ) (
   input  logic                          clk,
   input  logic                          rst,
