@@ -5,6 +5,8 @@
 module rfo_stream_out (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
+  input  logic         scan_mode,
   input  logic         p1_admit,
   input  logic         p5_slot,
   input  logic         p5_valid,
@@ -79,9 +81,19 @@ module rfo_stream_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_data[buffer_write] <= p5_beat;
+  // Entry registers on gated clocks, one gate per entry
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_buffer
+    logic entry_clk;
+
+    rfo_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (buffer_push & (buffer_write == 2'(entry))),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer_data[entry] <= p5_beat;
     end
   end
 
@@ -103,8 +115,10 @@ module rfo_stream_out (
   assign skid_pop  = out_load & skid_busy;
   assign skid_push = feed_valid & ~(out_load & ~skid_busy);
 
+  // The valid drops as the first reset register asserts, so no beat is
+  // offered in a cycle in which the pipeline behind it is in reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_early) begin
       out_valid  <= 1'b0;
       skid_read  <= 1'b0;
       skid_write <= 1'b0;
@@ -122,16 +136,32 @@ module rfo_stream_out (
   end
 
   // The free skid entry takes every fed beat, so its enable waits for no ready
-  always_ff @(posedge clk) begin
-    if (feed_valid) begin
-      skid_data[skid_write] <= feed;
+  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
+    logic entry_clk;
+
+    rfo_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (feed_valid & (skid_write == 1'(entry))),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      skid_data[entry] <= feed;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_beat <= skid_busy ? skid_data[skid_read] : feed;
-    end
+  logic out_clk;
+
+  rfo_clock_gate u_out_clock_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_mode),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_beat <= skid_busy ? skid_data[skid_read] : feed;
   end
 
   assign m_axis_tvalid = out_valid;
@@ -144,22 +174,22 @@ module rfo_stream_out (
   // Admission credits
   // ==========================================================================
 
-  // One credit per storage entry. A credit is held from admission until the
-  // slot leaves P5 empty, or until the cycle after its beat is taken, because
-  // only the registered take may reach this counter.
+  // One credit per storage entry, held from admission until the slot leaves
+  // P5 empty or its beat is taken at the pins. The take returns its credit in
+  // the same cycle, so seven credits cover the seven-cycle loop from the
+  // admission decision to the take and full rate holds.
   logic       taken;
   logic [2:0] credits_used;
   logic [3:0] credits_next;
 
+  assign taken        = out_valid & m_axis_tready;
   assign credits_next = {1'b0, credits_used} + 4'(p1_admit) - 4'(p5_empty) - 4'(taken);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      taken        <= 1'b0;
       credits_used <= 3'd0;
       admit_ok     <= 1'b0;
     end else begin
-      taken        <= out_valid & m_axis_tready;
       credits_used <= credits_next[2:0];
       admit_ok     <= credits_next < 4'(CREDITS);
     end
