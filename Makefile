@@ -1,0 +1,109 @@
+# ==============================================================================
+# Makefile -- readfield_oam build from RTL to placement and checks
+# ==============================================================================
+
+include tools/tools.mk
+
+DESIGN   := readfield_oam
+RTL      := rtl/rfo_pkg.sv $(filter-out rtl/rfo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC      := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).sdc constraints/$(DESIGN).stream.sdc
+STAMPS   := build/stamps
+FLOW     := build/flow
+PLACED   := $(FLOW)/8_detail_place.def
+
+.PHONY: all synth floorplan place early bench flowcheck picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the checksums of a step's inputs and is rewritten only when they
+# change, so a step reruns on a change of content and not of date. Each stage
+# stamps the stamp of the stage before it.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+PREVIOUS_1_floorplan     := $(STAMPS)/synth.sum
+PREVIOUS_2_macros        := $(STAMPS)/1_floorplan.sum
+PREVIOUS_3_pins          := $(STAMPS)/2_macros.sum flow/readfield_oam.pins
+PREVIOUS_4_grid          := $(STAMPS)/3_pins.sum
+PREVIOUS_5_scan_swap     := $(STAMPS)/4_grid.sum
+PREVIOUS_6_global_place  := $(STAMPS)/5_scan_swap.sum
+PREVIOUS_7_scan_stitch   := $(STAMPS)/6_global_place.sum
+PREVIOUS_8_detail_place  := $(STAMPS)/7_scan_stitch.sum
+
+$(STAMPS)/%.sum: FORCE
+	$(call stamp,$(FLOW_COMMON) flow/$*.tcl $(SDC) $(PREVIOUS_$*))
+
+# The stage before is brought up to date first, so that its stamp is final.
+$(STAMPS)/1_floorplan.sum:    | build/synth/$(DESIGN).v
+$(STAMPS)/2_macros.sum:       | $(FLOW)/1_floorplan.odb
+$(STAMPS)/3_pins.sum:         | $(FLOW)/2_macros.odb
+$(STAMPS)/4_grid.sum:         | $(FLOW)/3_pins.odb
+$(STAMPS)/5_scan_swap.sum:    | $(FLOW)/4_grid.odb
+$(STAMPS)/6_global_place.sum: | $(FLOW)/5_scan_swap.odb
+$(STAMPS)/7_scan_stitch.sum:  | $(FLOW)/6_global_place.odb
+$(STAMPS)/8_detail_place.sum: | $(FLOW)/7_scan_stitch.odb
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: build/synth/$(DESIGN).v
+
+build/synth/$(DESIGN).v: $(STAMPS)/synth.sum
+	@mkdir -p build/synth
+	$(call synthesize,build/synth,constraints/$(DESIGN).func.sdc,$(RTL))
+	$(LAYOUT) flow/report_units.tcl > build/synth/units.log 2>&1 || (tail -20 build/synth/units.log; exit 1)
+	@sed -n '/^unit/,$$p' build/synth/units.log
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+$(FLOW)/%.odb: $(STAMPS)/%.sum
+	@mkdir -p $(FLOW)/logs
+	$(LAYOUT) flow/$*.tcl > $(FLOW)/logs/$*.log 2>&1 || (tail -20 $(FLOW)/logs/$*.log; exit 1)
+
+floorplan: $(FLOW)/4_grid.odb
+
+place: $(FLOW)/8_detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+flowcheck: $(FLOW)/8_detail_place.odb
+	CHECK_DEF=$(PLACED) $(LAYOUT) flow/check_floorplan.tcl
+
+early: $(FLOW)/8_detail_place.odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACED) --out build/signoff/$(DESIGN).early
+
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# The RTL instantiates kit cells (clock gate, collar mux), which come from the
+# platform's cell models as a library.
+CELL_MODELS := $(wildcard /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+# The run passes only when its last line is BENCH PASS.
+bench:
+	@mkdir -p build/bench
+	$(call simulate,$(RTL) $(wildcard rtl/models/*.v) $(BENCH),$(CELL_MODELS),$(DESIGN)_tb,+test=workload +period_ns=0.889,build/bench/workload.log); \
+	    status=$$?; tail -12 build/bench/workload.log; \
+	    test $$status -eq 0 && tail -1 build/bench/workload.log | grep -qx 'BENCH PASS'
+
+picture: $(FLOW)/8_detail_place.odb
+	python3 flow/picture.py
+
+clean:
+	rm -rf build/synth build/flow build/stamps build/signoff build/bench

@@ -1,0 +1,135 @@
+.. ============================================================================
+.. floorplan.rst -- Readfield-OAM outline, bands, pins and grid
+.. ============================================================================
+
+=============================
+Readfield-OAM Floorplan Sheet
+=============================
+
+1 Outline
+=========
+
+The outline is taken from the first synthesis of the full RTL at
+``TS_POSITIONS`` = 8. The units of that synthesis are listed in the table
+below, with flops in their plain form (DFFHQN).
+
+====================  ========  =======  ===========  ============
+Unit                  Cells     Flops    Cell um2     Macro um2
+====================  ========  =======  ===========  ============
+top level             4,770     66       298.3
+``u_config``          10,168    2,920    1,583.9
+``u_counter_unit``    2,337     811      400.8
+``u_delay_unit``      2,501     642      417.2
+``u_label_scan``      12,962    3,024    1,962.6
+``u_memories``        6,934     195      853.4        10,415.5
+``u_merge``           6,184     1,554    989.1
+``u_probe_gen``       3,057     1,179    546.8
+``u_result_store``    968       505      187.6
+``u_stream_in``       4,664     1,503    749.8
+``u_stream_out``      9,827     4,503    1,899.8
+``u_timestamp_unit``  2,535     1,155    493.6
+Total                 66,907    18,057   10,382.9     10,415.5
+====================  ========  =======  ===========  ============
+
+Flops are counted at the size of their scan twin (SDFH) for the outline,
+because the swap follows the floorplan. Utilization is cell and macro area
+over core area at the floorplan, and the core is 1.6 times as tall as it is
+wide, with the long sides west and east. The derivation is given in the table
+below.
+
+=====================================  ================
+Figure                                 Value
+=====================================  ================
+Cell area, scan flops                  11,699 um2
+Macro area (21 macros)                 10,416 um2
+Core area at 52%                       42,528 um2
+Core width, whole sites                163.026 um
+Core height, whole rows                260.820 um
+Core to die margin                     1.080 um (4 rows)
+Die                                    165.186 x 262.980 um
+Utilization at the floorplan           52.0%
+=====================================  ================
+
+The width is the square root of the core area over 1.6, cut to whole sites of
+0.054 um, and the height is 1.6 times the width, cut to whole rows of 0.270 um.
+The flow computes the outline from the netlist in the same way until the RTL
+is frozen, after which these figures are fixed.
+
+The flop count is about 1.6 times the 10,000 to 12,000 that were planned, so
+the core is about 13% larger than the planned 153 by 245 um.
+
+2 Bands and macros
+==================
+
+The stream crosses the middle band from west to east, and the memories stand
+in bands above and below it. Every macro has its pins on its west edge in R0,
+so the left macro of each pair is mirrored (MY) and both face their channel.
+The bands are listed in the table below.
+
+===============  ===========  ===================================================
+Band             Height       Contents
+===============  ===========  ===================================================
+North            72.0 um      16 counter banks in two rows of eight (33.6 um each,
+                              4.8 um apart), as four facing pairs around 10 um pin
+                              channels. Channel k holds banks 4k to 4k+3, the
+                              group of the k-th bank-pair mux. The outer pairs are
+                              flush with the west and east edges, and the gaps
+                              between pairs are 18.7 um.
+Middle           104.8 um     No macros. The stream pins and the P0 to P6 path.
+South            84.0 um      Result store flush with the south and west edges,
+                              pins east toward the delay unit. Session state pair
+                              in the middle. Header template pair flush with the
+                              east edge.
+===============  ===========  ===================================================
+
+The south band leaves 46.4 um of the core width free of macros. It is shared
+out by the signal pins that face each channel (267 for the result store, 278
+for the session pair, 1,042 for the template pair), which gives channels of
+7.8, 8.1 and 30.5 um. Macros stand flush with a core edge or at least 14 um
+from it, and a 1 um halo around each macro has no rows.
+
+3 Pins
+======
+
+The pin order is kept in ``flow/readfield_oam.pins``. Each stream edge carries
+643 pins in the same order, ten for each byte lane (eight data bits, the keep
+bit and the sideband bit of that lane) from lane 0 at the south end, followed
+by the three control pins. The pins alternate between M4 and M6 and are spread
+evenly over the middle band, so byte lane n sits at the same height on both
+edges. The south edge carries the other ports on M5, as listed below.
+
+==============================  ================================================
+Ports                           Place on the south edge
+==============================  ================================================
+``rst_n``, ``bist_*``           Channel between the result store and the sessions
+``scan_en``, ``scan_mode``,     Channel of the session pair
+``scan_in``
+``clk``, ``tod_time``           Middle of the edge, 0.384 um apart, over the
+                                macros (which block only M1 to M4)
+``scan_out``                    Channel of the template pair
+==============================  ================================================
+
+4 Power grid and M7 reservation
+===============================
+
+The grid uses M1 and M2 rails, M5 and M6 straps every 6 um, and M8 and M9
+straps every 24 um, with the block's supply pins on M9. M5 straps also cross
+every macro and join its M4 rails. M6 reaches M9 through via stacks under the
+M9 straps, and the M8 straps lie between M6 straps so that these stacks cross
+none of them.
+
+One third of M7 is reserved for the chip's fabric routing. It is drawn as
+routing blockages over the full die height, 8 um wide and 24 um apart,
+halfway between the M9 straps, so every power via stack lands in the free two
+thirds. Signals are routed on M2 to M7, and M1 carries cell pins only.
+
+5 Scan
+======
+
+After the floorplan every DFFHQN is replaced by the SDFH of the same drive and
+threshold. SDFH has only QN, so the chains shift inverted data. After global
+placement the flops are cut into 16 vertical strips of equal count, and each
+chain climbs the west half of its strip and returns down the east half, so it
+starts and ends near the scan ports on the south edge. A chain never ends on a
+flop that is fed from an input port. Each scan output is driven by a buffer of
+its own. The chains hold 1,128 or 1,129 flops.

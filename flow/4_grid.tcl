@@ -1,0 +1,81 @@
+# ==============================================================================
+# 4_grid.tcl -- taps, power grid and the M7 reservation
+# ==============================================================================
+
+source flow/load.tcl
+load_stage 3_pins
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M9 straps stand in the free two thirds of M7, so the M6 to M9 via stacks miss
+# the reserved stripes. M8 straps lie between M6 straps, so those stacks cross
+# no M8 strap of the other net. The cut pitches keep the V6 and V8 arrays at the
+# deck's spacing.
+set m9_offset [expr {$strap_pitch / 4}]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch [expr {$strap_pitch / 4}] -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$strap_pitch / 4}] -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch $strap_pitch -offset [expr {$strap_pitch / 8}]
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch $strap_pitch -offset $m9_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The macros' rails are on M4. M5 straps cross them and join the M6 straps above.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 4}] -offset 1.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# M7 reservation
+# ------------------------------------------------------------------------------
+
+# One third of M7 belongs to the chip's fabric routing. It is kept as full
+# height stripes halfway between the M9 straps, one strap pitch apart.
+set m7 [$tech findLayer M7]
+set stripe_width [expr {$strap_pitch * $fabric_share}]
+set die_top    [$die yMax]
+set die_right  [ord::dbu_to_microns [$die xMax]]
+set centre [expr {$core_left + $m9_offset + $strap_pitch / 2}]
+while {$centre - $strap_pitch > 0} {
+    set centre [expr {$centre - $strap_pitch}]
+}
+set stripes 0
+for {} {$centre - $stripe_width / 2 < $die_right} {set centre [expr {$centre + $strap_pitch}]} {
+    set left  [expr {max(0.0, $centre - $stripe_width / 2)}]
+    set right [expr {min($die_right, $centre + $stripe_width / 2)}]
+    odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $left] 0 [ord::microns_to_dbu $right] $die_top
+    incr stripes
+}
+puts [format "grid: %d M7 stripes of %.2f um every %.2f um" $stripes $stripe_width $strap_pitch]
+
+save_stage 4_grid

@@ -1,0 +1,50 @@
+# ==============================================================================
+# 8_detail_place.tcl -- design repair and detailed placement
+# ==============================================================================
+
+source flow/load.tcl
+load_stage 7_scan_stitch
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew input_pins}
+
+# Worst endpoints with their start points and the number of gates between them.
+puts [format "%8s %6s  %-48s %s" slack gates startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 25 -endpoint_path_count 1 -sort_by_slack] {
+    set gates 0
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property [get_cells -of_objects $pin] is_sequential]} {
+            incr gates
+        }
+    }
+    puts [format "%8.1f %6d  %-48s %s" [get_property $path_end slack] $gates \
+              [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
+save_stage 8_detail_place

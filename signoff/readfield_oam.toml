@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------------------
+# readfield_oam.toml -- sign-off configuration of the flat block
+# ------------------------------------------------------------------------------
+
+include = "signoff/readfield_oam.limits.toml"
+design  = "design.json"
+
+# The placed DEF stands in for the routed layout until routing lands.
+[files]
+synth = "build/synth/readfield_oam.v"
+def   = "build/flow/8_detail_place.def"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/readfield_oam.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/readfield_oam.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/readfield_oam.bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The platform's models of the register file and the 64x256 RAM are wrong or
+# empty, so all four take the project's own.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched during placement"
