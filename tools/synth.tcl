@@ -50,7 +50,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Build
 # ------------------------------------------------------------------------------
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 
 report_results
 report_checks -path_count 5

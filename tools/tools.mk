@@ -5,6 +5,14 @@
 THREADS     := 8
 LAYOUT      := laypnr -exit
 EQUIVALENCE := eqcheck --config
+TOOLS       := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-check
+
+tools-check:
+	@for tool in $(TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -15,6 +23,23 @@ EQUIVALENCE := eqcheck --config
 define synthesize
 	gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 	@grep -E 'FLOW-040|FLOW-046' $(1)/synth.log
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# $(call prove,WORK_DIR,FILES,LIBRARIES,REMOVED_PORTS,STAGES) proves
+# WORK_DIR/in/netlist.v equal to the RTL. eqcheck refuses a path through a
+# symbolic link and inputs in its working folder, so WORK_DIR must be a real
+# path and every input is copied one folder below it. Only exit 0 passes.
+define prove
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; exit 1)
+	rm -rf $(1)/in/stages && cp -r $(5) $(1)/in/stages
+	libraries=$$(printf "'%s', " $(3)); sed "s|@LIBRARIES@|$${libraries%, }|" tools/equiv_job.yaml > $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE) job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; exit $$status
 endef
 
 # ------------------------------------------------------------------------------
