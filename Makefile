@@ -6,12 +6,13 @@ include tools/tools.mk
 
 DESIGN   := readfield_oam
 RTL      := rtl/rfo_pkg.sv $(filter-out rtl/rfo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC      := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).sdc constraints/$(DESIGN).stream.sdc
+SDC      := $(sort $(wildcard constraints/$(DESIGN).*.sdc)) constraints/$(DESIGN).sdc
 STAMPS   := build/stamps
 FLOW     := build/flow
 PLACED   := $(FLOW)/8_detail_place.def
 
-.PHONY: all synth floorplan place early bench flowcheck picture clean FORCE
+.PHONY: all synth floorplan place early bench flowcheck picture clean FORCE \
+        equiv test-gates test-flowcheck test-collar ci signoff-quick
 .DELETE_ON_ERROR:
 
 all: place
@@ -32,7 +33,7 @@ endef
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/gates.tcl
 PREVIOUS_1_floorplan     := $(STAMPS)/synth.sum
 PREVIOUS_2_macros        := $(STAMPS)/1_floorplan.sum
 PREVIOUS_3_pins          := $(STAMPS)/2_macros.sum flow/readfield_oam.pins
@@ -86,8 +87,39 @@ place: $(FLOW)/8_detail_place.odb
 flowcheck: $(FLOW)/8_detail_place.odb
 	CHECK_DEF=$(PLACED) $(LAYOUT) flow/check_floorplan.tcl
 
+test-flowcheck: $(FLOW)/8_detail_place.odb
+	LAYOUT="$(LAYOUT)" checks/test_flowcheck.sh
+
+test-gates: $(FLOW)/8_detail_place.odb
+	LAYOUT="$(LAYOUT)" checks/test_flow_gates.sh
+
+test-collar: build/synth/$(DESIGN).v
+	checks/test_collar_depth.sh
+	checks/collar_depth.py build/synth/$(DESIGN).v
+
 early: $(FLOW)/8_detail_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACED) --out build/signoff/$(DESIGN).early
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+LIBERTY_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
+LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
+               $(LIBERTY_DIR)/asap7sc7p5t_$(group))) \
+           $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram_256x128,$(LIBERTY_DIR)/$(macro).lib)
+
+# The checker takes no path through a symbolic link, and build/ may be one.
+EQUIV_DIR = $(shell readlink -f build)/equiv
+
+# The scan outputs are tied low in the RTL and driven by the chains in the
+# netlist, so both sides lose them. Functional mode holds scan_en and scan_mode.
+equiv: $(FLOW)/8_detail_place.odb
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	EQUIV_NETLIST=$(EQUIV_DIR)/in/netlist.v $(LAYOUT) flow/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	    || (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
+	$(call prove,$(EQUIV_DIR),$(RTL),$(LIBERTY),scan_out,build/synth/stages)
 
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
@@ -102,8 +134,29 @@ bench:
 	    status=$$?; tail -12 build/bench/workload.log; \
 	    test $$status -eq 0 && tail -1 build/bench/workload.log | grep -qx 'BENCH PASS'
 
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+signoff-quick:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(DESIGN).quick
+
+# Every step runs even after one has failed, so that a landing shows all of its
+# faults at once. Any failure fails the whole run.
+CI_STEPS := signoff-quick place test-gates flowcheck test-flowcheck test-collar equiv early
+
+ci: tools-check
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; failed="$$failed $$step"; fi; \
+	    echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: all steps passed"
+
 picture: $(FLOW)/8_detail_place.odb
 	python3 flow/picture.py
 
 clean:
-	rm -rf build/synth build/flow build/stamps build/signoff build/bench
+	rm -rf build/synth build/flow build/stamps build/signoff build/bench build/equiv

@@ -448,11 +448,15 @@ class Checker:
         return name[:cut] if cut > 0 else ""
 
     def placement(self, cell_index, wrapper):
+        # Only the collar's own cells count as inside. Synthesis may move
+        # functional logic into the wrapper's name space, and a gate of that
+        # kind still counts when it stands between a collar cell and the pin.
         name = self.design.cells[cell_index][0]
+        collar = "u_collar_" in name
         if wrapper == "" and self.design.hierarchical:
-            return "inside"
+            return "inside" if collar else "outside"
         if wrapper and (name.startswith(wrapper + ".") or name.startswith(wrapper + "/")):
-            return "inside"
+            return "inside" if collar else "outside"
         if not self.design.hierarchical and "." not in name and "/" not in name:
             return "unplaced"
         return "outside"

@@ -17,7 +17,7 @@ foreach file $liberty_files {
 }
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_file
+read_constraints $sdc_file
 set_thread_count $thread_count
 
 # ------------------------------------------------------------------------------
@@ -66,5 +66,11 @@ initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Constraints of every mode
+# ------------------------------------------------------------------------------
+
+check_modes
 
 save_stage 1_floorplan

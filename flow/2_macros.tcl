@@ -133,4 +133,10 @@ set session_edge [ord::dbu_to_microns [[[dict get $sessions 1] getBBox] xMax]]
 set x [expr {max($x - $template_channel - $template_width, $session_edge + $site_width)}]
 put_macro [dict get $templates 0] $x $core_bottom MY
 
+# ------------------------------------------------------------------------------
+# Legality
+# ------------------------------------------------------------------------------
+
+check_macros
+
 save_stage 2_macros

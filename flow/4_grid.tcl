@@ -26,6 +26,7 @@ tapcell -distance $tap_distance \
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M9 straps stand in the free two thirds of M7, so the M6 to M9 via stacks miss
@@ -54,6 +55,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+check_grid
 
 # ------------------------------------------------------------------------------
 # M7 reservation

@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan: $swapped flops swapped to SDFH"
+global_connect
 
 set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
 if {$left} {

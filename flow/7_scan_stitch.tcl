@@ -136,5 +136,8 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 puts [format "scan: %d chains, %d flops, %d to %d flops a chain, spread %.2f%%" \
           $scan_chains $total $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}]]
+global_connect
+check_supply_pins
+check_modes
 
 save_stage 7_scan_stitch

@@ -20,6 +20,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_supply_pins
+check_grid
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -48,3 +51,4 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 25 -endpoi
 }
 
 save_stage 8_detail_place
+write_verilog $results/8_detail_place.v

@@ -3,13 +3,14 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/gates.tcl
 
 proc load_stage {stage} {
     foreach file $::liberty_files {
         read_liberty $file
     }
     read_db $::results/$stage.odb
-    read_sdc $::sdc_file
+    read_constraints $::sdc_file
     source $::platform/setRC.tcl
     set_routing_layers -signal $::signal_layers
     set_dont_use $::dont_use

@@ -36,6 +36,9 @@ set netlist      build/synth/readfield_oam.v
 set sdc_file     constraints/readfield_oam.func.sdc
 set results      build/flow
 set thread_count 8
+set mode_sdc_files [list func  constraints/readfield_oam.func.sdc \
+                         shift constraints/readfield_oam.shift.sdc \
+                         bist  constraints/readfield_oam.bist.sdc]
 set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *ICGx2* *ICGx3* *ICGx4* *ICGx5* *ICGx6* *ICGx8*}
 
 # ------------------------------------------------------------------------------
@@ -57,6 +60,17 @@ set south_band     84.0
 set pin_channel    10.0
 set edge_clearance 14.0
 set macro_halo     1.0
+
+# Pins face west in R0, so the west macro of every pair is mirrored.
+set macro_orientations {
+    *u_counter_bank_*[02468]/u_macro  MY
+    *u_counter_bank_*[13579]/u_macro  R0
+    *u_result/u_macro                 MY
+    *u_session_0/u_macro              MY
+    *u_session_1/u_macro              R0
+    *u_template_0/u_macro             MY
+    *u_template_1/u_macro             R0
+}
 
 # ------------------------------------------------------------------------------
 # Taps, grid and layers

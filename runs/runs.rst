@@ -15,4 +15,5 @@ typical-only macro views, so it is an estimate.
 Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow           DRC   Area um2
 =====================  ================  ========  ======  ========  =================  ====  ==========
 ``first_placement``    detailed place    +29.9     0       +18.9     0 (global route)   n/a   22,849
+``flow_gates``         detailed place    +29.9     0       +18.9     n/a                n/a   22,849
 =====================  ================  ========  ======  ========  =================  ====  ==========
