@@ -62,22 +62,38 @@ check_grid
 # ------------------------------------------------------------------------------
 
 # One third of M7 belongs to the chip's fabric routing. It is kept as full
-# height stripes halfway between the M9 straps, one strap pitch apart.
-set m7 [$tech findLayer M7]
-set stripe_width [expr {$strap_pitch * $fabric_share}]
+# height stripes halfway between the M9 straps, one strap pitch apart. The die
+# edges clip the outer stripes, so the stripes are widened a track at a time
+# until the reserved width is at least a third of the die.
+set m7         [$tech findLayer M7]
+set m7_pitch   [ord::dbu_to_microns [$m7 getPitch]]
 set die_top    [$die yMax]
 set die_right  [ord::dbu_to_microns [$die xMax]]
-set centre [expr {$core_left + $m9_offset + $strap_pitch / 2}]
-while {$centre - $strap_pitch > 0} {
-    set centre [expr {$centre - $strap_pitch}]
+set first_centre [expr {$core_left + $m9_offset + $strap_pitch / 2}]
+while {$first_centre - $strap_pitch > 0} {
+    set first_centre [expr {$first_centre - $strap_pitch}]
 }
-set stripes 0
-for {} {$centre - $stripe_width / 2 < $die_right} {set centre [expr {$centre + $strap_pitch}]} {
-    set left  [expr {max(0.0, $centre - $stripe_width / 2)}]
-    set right [expr {min($die_right, $centre + $stripe_width / 2)}]
+
+set stripe_width [expr {$strap_pitch * $fabric_share}]
+while 1 {
+    set stripe_boxes {}
+    set reserved 0.0
+    for {set centre $first_centre} {$centre - $stripe_width / 2 < $die_right} {set centre [expr {$centre + $strap_pitch}]} {
+        set left  [expr {max(0.0, $centre - $stripe_width / 2)}]
+        set right [expr {min($die_right, $centre + $stripe_width / 2)}]
+        if {$right <= $left} continue
+        lappend stripe_boxes [list $left $right]
+        set reserved [expr {$reserved + $right - $left}]
+    }
+    if {$reserved >= $fabric_share * $die_right} break
+    set stripe_width [expr {$stripe_width + $m7_pitch}]
+}
+
+foreach box $stripe_boxes {
+    lassign $box left right
     odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $left] 0 [ord::microns_to_dbu $right] $die_top
-    incr stripes
 }
-puts [format "grid: %d M7 stripes of %.2f um every %.2f um" $stripes $stripe_width $strap_pitch]
+puts [format "grid: %d M7 stripes of %.3f um every %.2f um, %.1f%% of the width" \
+          [llength $stripe_boxes] $stripe_width $strap_pitch [expr {100.0 * $reserved / $die_right}]]
 
 save_stage 4_grid

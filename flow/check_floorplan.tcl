@@ -246,7 +246,7 @@ foreach net [$block getNets] {
 }
 result [expr {$signal_wires == 0}] "$signal_wires signal wire shapes above $high_layer"
 
-# M7 blockages must run the full height, and cover a third of the width.
+# M7 blockages must run the full height, and cover at least a third of the width.
 set covered 0.0
 set stripes {}
 foreach obstruction [$block getObstructions] {
@@ -258,7 +258,7 @@ foreach obstruction [$block getObstructions] {
     lappend stripes $left
 }
 set share [expr {$covered / ($die_right - $die_left)}]
-result [expr {abs($share - $fabric_share) < 0.03}] \
+result [expr {$share >= $fabric_share && $share < $fabric_share + 0.03}] \
     [format "M7 reserved %.1f%% of the width in %d full-height stripes, target %.1f%%" \
          [expr {100 * $share}] [llength $stripes] [expr {100 * $fabric_share}]]
 set stripes [lsort -real $stripes]
