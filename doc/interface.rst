@@ -381,11 +381,12 @@ command runs only when its answer has a place in the answer queue.
 A counter command (READ, WRITE or READ_CLEAR of a counter) takes the place of
 one input beat, so it is ordered with the packet stream. It sees every packet
 accepted before the command packet. It may also see packets accepted after
-the command packet, up to the cycle in which its slot is taken. With the
-command and answer queues empty, those are at most the packets whose first
-beat was accepted in the 8 cycles after the command packet's last beat. A
-counted packet is never lost nor counted twice across a READ_CLEAR: it
-appears either in the value returned or in the word left behind.
+the command packet, in their order of acceptance, up to the cycle in which
+its slot is taken. With the command and answer queues empty and
+``m_axis_tready`` high, those are at most the packets whose first beat was
+accepted in the 8 cycles after the command packet's last beat. A counted
+packet is never lost nor counted twice across a READ_CLEAR: it appears
+either in the value returned or in the word left behind.
 
 7 Requests that meet
 ====================
@@ -423,9 +424,17 @@ Counter update while the counter BIST runs         Dropped and counted in DROPPE
 --------------------------
 
 With ``m_axis_tready`` high, a beat accepted at ``s_axis`` in cycle *t* is
-presented on ``m_axis`` in cycle *t* + 7, registered ports included. The
-bound is 10 cycles. With input offered every cycle and ``m_axis_tready``
-high, the output carries one beat (forwarded or generated) every cycle.
+presented on ``m_axis`` in cycle *t* + 7, registered ports included, or in
+cycle *t* + 8 when it waits for the second beat of a probe. The bound is 10
+cycles.
+
+With input offered every cycle and ``m_axis_tready`` high, every cycle moves
+one beat through the block: an input beat is accepted, or a generated beat
+fills a slot that the block reserved by holding ``s_axis_tready`` low. The
+throughput figure (beats per cycle) counts input beats accepted plus
+generated beats sent, over cycles. A configuration packet is accepted and
+then removed from the output, and a counter command takes one input cycle
+that carries no beat, so neither leaves a beat on ``m_axis`` in its slot.
 
 8.2 Backpressure
 ----------------

@@ -206,7 +206,10 @@ module rfo_stream_in
   // Admission into P1
   // ==========================================================================
 
-  // Priority: second probe bubble, counter command, answer, probe, input beat.
+  // Priority: second probe bubble, input beat, counter command, answer,
+  // probe. Reserved slots go in only while the skid is empty, so a beat that
+  // has been accepted waits at most for the second bubble of a probe. The
+  // input gives way to them through the gaps in ready made below.
   // Generated packets go in only while no input packet is open at P1.
   logic       p1_open;
   logic       second_due;
@@ -218,13 +221,15 @@ module rfo_stream_in
   logic       gen_allowed;
   logic       take_answer;
   logic       take_probe;
+  logic       slot_free;
 
   assign take_second  = admit_ok & second_due;
-  assign take_command = admit_ok & ~second_due & ctr_cmd_valid;
-  assign gen_allowed  = admit_ok & ~second_due & ~ctr_cmd_valid & ~p1_open;
+  assign take_beat    = admit_ok & head_valid & ~second_due;
+  assign slot_free    = admit_ok & ~second_due & ~head_valid;
+  assign take_command = slot_free & ctr_cmd_valid;
+  assign gen_allowed  = slot_free & ~ctr_cmd_valid & ~p1_open;
   assign take_answer  = gen_allowed & ans_valid & (answer_hold == 2'd0);
   assign take_probe   = gen_allowed & ~take_answer & probe_valid & (probe_hold == 2'd0);
-  assign take_beat    = admit_ok & head_valid & ~second_due & ~take_command & ~take_answer & ~take_probe;
 
   // A reservation stays blocked until its last bubble has passed P3, where
   // the merge takes the beat and the source moves on to its next packet.
@@ -306,13 +311,49 @@ module rfo_stream_in
                            + 4'(store & store_first) + 4'(config_pending) + 4'd1;
   assign queue_hold        = ~open_next & ({1'b0, cmd_free} < commands_possible);
 
+  // Gaps for reserved slots. A pending counter command gets one cycle of
+  // ready low, and a pending answer or probe gets as many cycles as it has
+  // beats, starting after the tlast that closes the input packet. The skid
+  // drains into P1 meanwhile, and the reserved slots fill the gap.
+  logic       answer_due;
+  logic       probe_due;
+  logic [1:0] gap_left;
+  logic [1:0] gap_next;
+  logic       command_gap;
+
+  assign answer_due  = ans_valid & (answer_hold == 2'd0);
+  assign probe_due   = probe_valid & (probe_hold == 2'd0) & ~second_due;
+  assign command_gap = ctr_cmd_valid & ~take_command & (gap_left == 2'd0);
+
+  always_comb begin
+    gap_next = (gap_left != 2'd0) ? gap_left - 2'd1 : 2'd0;
+    if ((gap_left == 2'd0) & ~open_next & ~take_answer & ~take_probe) begin
+      if (answer_due) begin
+        gap_next = 2'd1;
+      end else if (probe_due) begin
+        gap_next = probe_two_beats ? 2'd2 : 2'd1;
+      end
+    end
+    if (command_gap & (gap_next == 2'd0)) begin
+      gap_next = 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap_left <= 2'd0;
+    end else begin
+      gap_left <= gap_next;
+    end
+  end
+
   // Ready drops as the first reset register asserts, so no beat is accepted
   // in a cycle in which the logic behind the port is in reset.
   always_ff @(posedge clk) begin
     if (rst | rst_early) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= (fill_next <= 2'd1) & ~queue_hold;
+      s_axis_tready <= (fill_next <= 2'd1) & ~queue_hold & (gap_next == 2'd0);
     end
   end
 
