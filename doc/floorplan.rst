@@ -10,7 +10,7 @@ Readfield-OAM Floorplan Sheet
 =========
 
 The outline is taken from the first synthesis of the full RTL at
-``TS_POSITIONS`` = 8. The units of that synthesis are listed in the table
+``TS_POSITIONS`` = 4. The units of that synthesis are listed in the table
 below, with flops in their plain form (DFFHQN).
 
 ====================  ========  =======  ===========  ============

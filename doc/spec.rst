@@ -27,9 +27,9 @@ the block is built.
 The level and top module is ``readfield_oam``, built flat in ASAP7 for 1.125
 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C). It holds about 50,000
 cells and 21 SRAM macros, with memory BIST and full scan. The parameter
-``TS_POSITIONS`` (default 8, accepted 4 to 16) sets the number of field
-inserters and is the main lever on size. Its value is readable in the ID
-register.
+``TS_POSITIONS`` (accepted 4 to 16) sets the number of field inserters. It
+is set to 4, the value that comes nearest the planned size (Section 11.1), and
+is readable in the ID register.
 
 2 Pipeline
 ==========
@@ -87,8 +87,8 @@ depend on no ready signal.
 Admission into P1 is the only point that waits. Stream out holds one credit for
 each storage entry at the output (Section 3.8). A slot takes a credit when it
 is admitted and returns it when it leaves P5 without a beat, or in the cycle
-after its beat is taken at ``m_axis``, because only the registered take reaches
-the count. The registered ``admit_ok`` allows admission while a credit is free.
+in which its beat is taken at ``m_axis``. The registered ``admit_ok`` allows
+admission while a credit is free.
 Every admitted slot therefore finds room even if ``m_axis_tready`` stays low
 from then on. Beats keep moving and ``m_axis_tvalid`` rises whatever
 ``m_axis_tready`` does, until the output storage is full. A traffic manager
@@ -135,16 +135,21 @@ Stream in registers the input beat and ``tod_time`` at the pins. The value of
 ``tod_time`` registered with a packet's first beat is the packet's RX stamp.
 The two-entry skid buffer holds beats while admission waits.
 
-Stream in builds the slot sequence for P1. An input beat is admitted when
-``admit_ok`` is set and no other slot has priority. A counter command slot is
-admitted as soon as the configuration unit presents a counter command, also
-inside an open input packet, because it produces no output beat. Generated
-bubbles are admitted only while no input packet is open, that is between a
-``tlast`` and the next first beat. Idle input cycles are used for them only
-then, never inside a packet with ``tvalid`` gaps. An answer has priority over a
-probe. A probe takes one or two consecutive generated bubbles, and
-``s_axis_tready`` is held low until all the bubbles of the generated packet
-have been admitted.
+Stream in builds the slot sequence for P1. The order of priority is the
+second bubble of a probe, an input beat from the skid buffer, a counter
+command, an answer and a probe. Reserved slots (counter commands and
+generated bubbles) are admitted only while the skid buffer is empty, so a beat
+that has been accepted waits at most for the second bubble of a probe, and its
+latency stays at 7 or 8 cycles.
+
+The input makes room for reserved slots by holding ``s_axis_tready`` low. A
+pending counter command gets one cycle of ready low, at any point, also inside
+an open input packet, because its slot produces no output beat. A pending
+answer or probe gets as many cycles as it has beats, starting after the
+``tlast`` that closes the input packet, so generated packets go only between
+input packets and never into a packet with ``tvalid`` gaps. While the input is
+idle and no packet is open, a generated packet is admitted at once. An answer
+has priority over a probe, and a probe's two bubbles are consecutive.
 
 The probe generator is told to start a probe one cycle before the probe's first
 bubble enters P1, which gives it three cycles to read the template before the
@@ -284,14 +289,16 @@ and the slot is handed to stream out.
 
 Stream out holds the output register and a two-entry skid buffer at the pins,
 and a four-entry buffer behind them, seven entries of 641 bits (data, keep,
-sideband and last). ``m_axis_tready`` reaches only the output register, the
-skid pointers and the registered take. The skid and the buffer move on
-registered levels. ``m_axis_tvalid`` never waits for ``m_axis_tready``.
+sideband and last). Each entry loads on its own gated clock from the
+clock-gate wrapper. ``m_axis_tready`` reaches only the output register's
+clock gate, the skid pointers and the credit count. The skid and the buffer
+move on registered levels. ``m_axis_tvalid`` never waits for
+``m_axis_tready``.
 
-With ``m_axis_tready`` high a slot admitted in cycle *c* is on ``m_axis`` in
-*c* + 5 and returns its credit at the end of *c* + 6, so it holds the credit
-for seven cycles. Seven credits are therefore the least that allows admission
-every cycle, and stream out has that many.
+With ``m_axis_tready`` high, a slot whose admission is decided in cycle *c* is
+on ``m_axis`` in *c* + 6 and returns its credit in that cycle, so it holds
+the credit for seven cycles. Seven credits are therefore the least that
+allows admission every cycle, and stream out has that many.
 
 3.9 Configuration
 -----------------
@@ -664,49 +671,55 @@ At most 32% of the cells are SLVT.
 11.1 Outline
 ------------
 
-The outline comes from the trial synthesis with the chosen ``TS_POSITIONS`` and
-is fixed at RTL freeze. No synthesis has run yet, so the figures below are the
-architecture plan's estimate (Readfield-OAM Architecture Plan, Section 7). The
-inputs of the derivation are given below.
+The outline comes from the trial synthesis with the chosen ``TS_POSITIONS``
+and is fixed at RTL freeze. The first synthesis of the full RTL gave 66,907
+cells and 18,057 flops at ``TS_POSITIONS`` = 4. The merge and timestamp unit
+synthesize to the same size at 4, 8 and 16, because the field plan never
+gives a beat more than four positions and synthesis removes the inserters
+above four. The value 4 therefore comes nearest the planned 50,000 cells,
+with every inserter in use. The cell count lies above the plan's estimate
+mainly because stream out holds seven 641-bit entries (Section 3.8) and the
+label scanner and configuration unit hold about 3,000 flops each. The inputs
+of the derivation are given below.
 
 ==========================  ======  ======================  ==========================
 Input                       Symbol  Value                   Source
 ==========================  ======  ======================  ==========================
-Cell area after scan        A_c     9,000 to 10,000 um2     plan's estimate
-Flops                       F       10,000 to 12,000        plan's estimate
-Macro area                  A_m     10,415 um2              Section 4
+Cell area, scan flops       A_c     11,699 um2              first synthesis
+Flops                       F       18,057                  first synthesis
+Macro area                  A_m     10,416 um2              Section 4
 Utilization                 u       0.52                    starting target
 Aspect (height to width)    k       1.6                     target, long sides W and E
 ==========================  ======  ======================  ==========================
 
-Utilization is cell and macro area over core area at the floorplan. The core,
-which is the block outline, follows in three steps.
+Utilization is cell and macro area over core area at the floorplan, and flops
+count at the size of their scan twin because the swap follows the floorplan.
+The core follows in three steps.
 
-* Core area A = (A_c + A_m) / u = (9,000 + 10,415) / 0.52 = 37,337 um2.
-* Height H = sqrt(k x A) = sqrt(1.6 x 37,337) = 244.4 um, rounded up to 906
-  rows of 0.270 um, or 244.6 um.
-* Width W = H / k = 152.8 um, rounded up to 2,829 sites of 0.054 um, or
-  152.8 um.
+* Core area A = (A_c + A_m) / u = (11,699 + 10,416) / 0.52 = 42,528 um2.
+* Width W = sqrt(A / k) = 163.03 um, cut to whole sites of 0.054 um, 163.026 um.
+* Height H = k x W = 260.84 um, cut to whole rows of 0.270 um, 260.820 um.
 
-This gives about 153 um by 245 um. At A_c = 10,000 um2 the same steps give
-39,260 um2 and about 157 um by 251 um. The plan's estimate counts the output
-register and its two-entry skid. The four-entry buffer behind them (Section
-3.8) adds 4 x 641 = 2,564 flops, about 930 um2 as SDFH, which the trial
-synthesis figure will include.
+With a margin of 1.080 um (four rows) on every side the die is 165.186 um by
+262.980 um, at 52.0% utilization and an aspect of 1.600. This is about 13%
+more core area than the plan's estimate of 153 um by 245 um. The
+Readfield-OAM Floorplan Sheet gives the unit table and the placed figures.
 
 11.2 Bands and channels
 -----------------------
 
 The band heights follow from the macros and the core height.
 
-* North band: two rows of banks, 2 x 33.60 = 67.2 um, with a gap between the
-  rows, about 72 um. A row is 8 x 8.36 + 4 x 10 = 106.9 um wide with its
-  channels, of the 152.8 um.
+* North band: two rows of banks, 2 x 33.60 = 67.2 um with 4.8 um between the
+  rows, 72.0 um in all. A row is four facing pairs of 2 x 8.36 + 10 = 26.7 um,
+  with the outer pairs flush with the west and east edges and 18.7 um between
+  pairs.
 * South band: the result store's height, 84.0 um. Its macros are
-  16.72 + 2 x 16.72 + 2 x 33.25 = 116.7 um wide, which leaves 36.1 um for the
-  channels, the south pins and two BIST controllers.
-* Middle band: H - 72 - 84 = 244.6 - 156 = 88.6 um, about 89 um, which gives
-  88.6 / 64 = 1.38 um for each byte lane of the stream pins.
+  16.72 + 2 x 16.72 + 2 x 33.25 = 116.7 um wide, which leaves 46.3 um of the
+  163.0 um for the channels, shared by pin count (7.8 um at the result store,
+  8.1 um between the session macros and 30.5 um between the templates).
+* Middle band: H - 72.0 - 84.0 = 104.8 um, which gives 104.8 / 64 = 1.64 um
+  for each byte lane of the stream pins.
 
 11.3 Timing margins
 -------------------
@@ -742,5 +755,6 @@ after the 5% derate. The macro read budget covers the collar read mux, the
 bank-pair 4:1 mux, wire and the capturing register's setup. The
 register-to-macro budget covers clock to output, the collar input mux and wire.
 A pipeline stage other than these has about 600 ps of logic after clock to
-output, setup, uncertainty and derate. These figures are replaced by placed
-timing when the first placement has run.
+output, setup, uncertainty and derate. At placement the worst setup slack is
++25 ps (run ``first_placement`` and later, Readfield-OAM run records), an
+estimate because the macro views are typical-only.

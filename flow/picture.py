@@ -23,16 +23,53 @@ options.lefdef_config.lef_files = [
 ]
 options.lefdef_config.read_lef_with_def = False
 
-view = lay.LayoutView()
-view.load_layout(f"{results}/{stage}.def", options, True)
-view.max_hier()
+placed = db.Layout()
+placed.read(f"{results}/{stage}.def", options)
+top = placed.top_cell()
 
-# Outlines, the M7 reservation, the M9 straps and the pins only.
-shown = {"OUTLINE", "M7.BLK", "M9", "M4.PIN", "M5.PIN", "M6.PIN", "M9.PIN"}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current()
-    properties.visible = properties.source_name in shown or properties.name in shown
-    layer.next()
+# Summary layout: macros, standard cells, M7 reservation, die
+macros = {"fakeregfile_128x64", "fakeram_256x64", "fakeram7_64x256", "fakeram_256x128"}
+summary = db.Layout()
+summary.dbu = placed.dbu
+canvas = summary.create_cell("summary")
+die_layer = summary.layer(1, 0)
+cell_layer = summary.layer(2, 0)
+macro_layer = summary.layer(3, 0)
+stripe_layer = summary.layer(4, 0)
+
+canvas.shapes(die_layer).insert(top.bbox())
+for instance in top.each_inst():
+    box = instance.bbox()
+    if instance.cell.name in macros:
+        canvas.shapes(macro_layer).insert(box)
+    elif not instance.cell.name.startswith(("TAPCELL", "FILLER", "DECAP")):
+        canvas.shapes(cell_layer).insert(box)
+
+blockage = placed.find_layer(db.LayerInfo("M7.BLK"))
+if blockage is None:
+    for index in placed.layer_indexes():
+        if placed.get_info(index).name.startswith("M7.BLK"):
+            blockage = index
+if blockage is not None:
+    canvas.shapes(stripe_layer).insert(top.begin_shapes_rec(blockage))
+
+view = lay.LayoutView()
+view.show_layout(summary, False)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+styles = [
+    (die_layer, 0x000000, 0x000000, 1),
+    (cell_layer, 0x7090c0, 0x7090c0, 0),
+    (macro_layer, 0x303030, 0x000000, 0),
+    (stripe_layer, 0xe0a000, 0xe0a000, 9),
+]
+for layer_index, fill, frame, pattern in styles:
+    properties = lay.LayerProperties()
+    properties.source_layer_index = layer_index
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
 view.zoom_fit()
-view.save_image(f"{results}/{stage}.png", 900, 1400)
+view.save_image(f"{results}/{stage}.png", 450, 700)
