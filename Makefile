@@ -12,7 +12,7 @@ FLOW     := build/flow
 PLACED   := $(FLOW)/8_detail_place.def
 
 .PHONY: all synth floorplan place early bench flowcheck picture clean FORCE \
-        equiv test-gates test-flowcheck test-collar ci signoff-quick
+        equiv test-gates test-flowcheck test-collar test-collar-scan ci signoff-quick
 .DELETE_ON_ERROR:
 
 all: place
@@ -90,6 +90,9 @@ flowcheck: $(FLOW)/8_detail_place.odb
 test-flowcheck: $(FLOW)/8_detail_place.odb
 	LAYOUT="$(LAYOUT)" checks/test_flowcheck.sh
 
+test-collar-scan:
+	checks/test_collar_scan.sh
+
 test-gates: $(FLOW)/8_detail_place.odb
 	LAYOUT="$(LAYOUT)" checks/test_flow_gates.sh
 
@@ -143,7 +146,7 @@ signoff-quick:
 
 # Every step runs even after one has failed, so that a landing shows all of its
 # faults at once. Any failure fails the whole run.
-CI_STEPS := signoff-quick place test-gates flowcheck test-flowcheck test-collar equiv early
+CI_STEPS := signoff-quick place test-gates flowcheck test-flowcheck test-collar test-collar-scan equiv early
 
 ci: tools-check
 	@failed=""; \

@@ -88,7 +88,10 @@ module rfo_sram_counter_bank (
   );
 
   // Scan bypass and read data
-  assign bypass_data  = wr_data ^ 64'({rd_en, wr_en, rd_addr, wr_addr});
+  // The bypass taps the collar's data and address outputs, so scan observes
+  // the functional leg of every input mux. The functional enables, which the
+  // collar holds off in scan mode, are folded in by XOR.
+  assign bypass_data  = macro_wr_data ^ 64'({rd_en, wr_en, macro_rd_addr, macro_wr_addr});
   assign bist_rd_data = macro_rd_data;
 
   rfo_collar_mux #(.WIDTH(64)) u_collar_rd_data (

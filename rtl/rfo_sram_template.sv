@@ -77,7 +77,10 @@ module rfo_sram_template (
   );
 
   // Scan bypass and read data
-  assign bypass_data = wdata ^ 256'({en, we, addr});
+  // The bypass taps the collar's data and address outputs, so scan observes
+  // the functional leg of every input mux. The functional enables, which the
+  // collar holds off in scan mode, are folded in by XOR.
+  assign bypass_data = macro_wdata ^ 256'({en, we, macro_addr});
   assign bist_rdata  = macro_rdata;
 
   rfo_collar_mux #(.WIDTH(256)) u_collar_rdata (
