@@ -140,8 +140,8 @@ The findings are listed below. A testbench run is named by its plusargs.
        is too small.
      - medium
      - Cells, flops and area are taken unit by unit from the trial synthesis,
-       and the outline is derived from them. The scan bypass of a macro uses
-       its own write data and needs no observe flops (Sections 9 and
+       and the outline is derived from them. The scan bypass of a macro passes
+       its own collar write data and needs no observe flops (Sections 9 and
        11.1).
      - Trial synthesis report, with cells, flops and area by unit, and the
        outline derivation of Section 11.1.
@@ -176,8 +176,8 @@ The findings are listed below. A testbench run is named by its plusargs.
        from the macro or through the forwarding path (Sections 3.11 and
        3.12).
      - ``+test=results``: WRITE, WRITE_WIDE and FILL of result entries during
-       updates of the same session, and session-word writes while the walk
-       runs.
+       updates of the same session. ``+test=probes``: session-word writes
+       while the walk runs.
    * - R14
      - With the GAL as the eighth label, the R flag is at byte 36 of the
        aligned window, outside a 36-byte window. At label offset 28 it is also
@@ -203,8 +203,11 @@ The findings are listed below. A testbench run is named by its plusargs.
        select the BIST side.
      - medium
      - In scan mode the collars select the functional data and address and
-       force only the enables off. Address and enables are folded by XOR into
-       the bypass data, so capture observes every functional input (Sections
-       3.13 and 9).
-     - Collar-depth check on the synthesized netlist, and the scan shift
-       simulation through every chain.
+       force only the enables off. The bypass takes the collar's data and
+       address outputs, with the functional enables folded in by XOR, so
+       capture observes every functional leg (Sections 3.13 and 9).
+     - The collar test in test mode (``tests/collar``, through
+       ``make test-collar-scan``), which fails with the functional leg of
+       write-data bit 20 stuck at 0, and the collar-depth check on the
+       synthesized netlist. The scan shift simulation through every chain is
+       not written yet.

@@ -582,15 +582,18 @@ The chains are stitched by location after the first global placement, each
 chain taking the flops of one region in placement order. The chains are
 balanced within 5%, that is the longest holds at most 5% more flops than the
 shortest. For *F* flops a chain holds about *F* / 16. The architecture plan's
-estimate of 10,000 to 12,000 flops gives about 640 to 750 flops a chain.
+estimate of 10,000 to 12,000 flops gives about 640 to 750 flops a chain. The
+first synthesis has 18,057 flops, which the layout stitches into 16 chains of
+1,128 or 1,129 flops.
 
 ``scan_mode`` opens every clock gate and puts every collar in bypass. In bypass
 the collar keeps the functional data and address and turns only the enables
 off, by selecting the BIST side, whose controller holds its enables off in scan
-mode. The read data is then the functional write data with the functional
-enable and address bits XORed into its low bits. Capture therefore observes the
-functional data, address and enable inputs of every macro, and no macro output
-reaches a scan flop. Because the reset is synchronous, it acts through the D
+mode. The read data is then the output of the collar's write-data mux with the
+collar's address outputs and the functional enables XORed into its low bits.
+Capture therefore observes the functional leg of every data and address mux
+and the functional enables of every macro, and no macro output reaches a scan
+flop. The taps load the mux outputs but add no gate to a functional path. Because the reset is synchronous, it acts through the D
 input and cannot disturb a shift. Shift runs at 4.0 ns, where hold is the only
 real constraint.
 
