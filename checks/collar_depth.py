@@ -448,11 +448,12 @@ class Checker:
         return name[:cut] if cut > 0 else ""
 
     def placement(self, cell_index, wrapper):
-        # Only the collar's own cells count as inside. Synthesis may move
-        # functional logic into the wrapper's name space, and a gate of that
-        # kind still counts when it stands between a collar cell and the pin.
+        # Only the collar's own mux cells (u_collar_*/.../u_cell) count as
+        # inside. Synthesis may move functional logic into the wrapper's or a
+        # collar module's name space, and a gate of that kind still counts
+        # when it stands between a collar cell and the pin.
         name = self.design.cells[cell_index][0]
-        collar = "u_collar_" in name
+        collar = "u_collar_" in name and re.search(r"[./]u_cell$", name) is not None
         if wrapper == "" and self.design.hierarchical:
             return "inside" if collar else "outside"
         if wrapper and (name.startswith(wrapper + ".") or name.startswith(wrapper + "/")):

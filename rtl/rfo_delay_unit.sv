@@ -171,13 +171,19 @@ module rfo_delay_unit (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: final add
+  // Stage 4: final add, low half
   // --------------------------------------------------------------------------
 
-  logic             s4_valid;
-  logic             s4_drop;
-  logic [7:0]       s4_session;
-  logic [WIDTH-1:0] s4_delay;
+  // The 66-bit carry-propagate add is split over two stages, because one
+  // stage of it came within a few picoseconds of the period at placement.
+  localparam int LOW = 33;
+
+  logic                  s4_valid;
+  logic                  s4_drop;
+  logic [7:0]            s4_session;
+  logic [LOW:0]          s4_low;
+  logic [WIDTH-LOW-1:0]  s4_sum_high;
+  logic [WIDTH-LOW-1:0]  s4_carry_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,13 +194,38 @@ module rfo_delay_unit (
   end
 
   always_ff @(posedge clk) begin
-    s4_drop    <= s3_drop;
-    s4_session <= s3_session;
-    s4_delay   <= s3_sum + s3_carry;
+    s4_drop       <= s3_drop;
+    s4_session    <= s3_session;
+    s4_low        <= (LOW + 1)'(s3_sum[LOW-1:0]) + (LOW + 1)'(s3_carry[LOW-1:0]);
+    s4_sum_high   <= s3_sum[WIDTH-1:LOW];
+    s4_carry_high <= s3_carry[WIDTH-1:LOW];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: clamp and queue
+  // Stage 5: final add, high half
+  // --------------------------------------------------------------------------
+
+  logic             s5_valid;
+  logic             s5_drop;
+  logic [7:0]       s5_session;
+  logic [WIDTH-1:0] s5_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s5_drop    <= s4_drop;
+    s5_session <= s4_session;
+    s5_delay   <= {s4_sum_high + s4_carry_high + (WIDTH - LOW)'(s4_low[LOW]), s4_low[LOW-1:0]};
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 6: clamp and queue
   // --------------------------------------------------------------------------
 
   logic        negative;
@@ -202,14 +233,14 @@ module rfo_delay_unit (
   logic [39:0] clamped_delay;
 
   always_comb begin
-    negative  = s4_delay[WIDTH-1];
-    too_large = |s4_delay[WIDTH-2:40];
+    negative  = s5_delay[WIDTH-1];
+    too_large = |s5_delay[WIDTH-2:40];
     if (negative) begin
       clamped_delay = '0;
     end else if (too_large) begin
       clamped_delay = '1;
     end else begin
-      clamped_delay = s4_delay[39:0];
+      clamped_delay = s5_delay[39:0];
     end
   end
 
@@ -226,7 +257,7 @@ module rfo_delay_unit (
   logic        queue_clamped [DELAY_QUEUE_DEPTH];
 
   assign pop  = upd_valid && upd_ready;
-  assign push = s4_valid && !s4_drop && (count < 3'(DELAY_QUEUE_DEPTH) || pop);
+  assign push = s5_valid && !s5_drop && (count < 3'(DELAY_QUEUE_DEPTH) || pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -235,7 +266,7 @@ module rfo_delay_unit (
       count         <= '0;
       dly_drop      <= 1'b0;
     end else begin
-      dly_drop <= s4_valid && !push;
+      dly_drop <= s5_valid && !push;
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
       end
@@ -248,7 +279,7 @@ module rfo_delay_unit (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue_session[write_pointer] <= s4_session;
+      queue_session[write_pointer] <= s5_session;
       queue_delay[write_pointer]   <= clamped_delay;
       queue_clamped[write_pointer] <= negative;
     end
