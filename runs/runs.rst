@@ -16,4 +16,11 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 =====================  ================  ========  ======  ========  =================  ====  ==========
 ``first_placement``    detailed place    +29.9     0       +18.9     0 (global route)   n/a   22,849
 ``flow_gates``         detailed place    +29.9     0       +18.9     n/a                n/a   22,849
+``m7_reservation``     detailed place    +25.2     0       +19.1     n/a                n/a   22,849
+``input_gaps``         detailed place    +36.9     0       +17.0     n/a                n/a   22,841
+``collar_bypass``      detailed place    +1.2      0       +18.4     n/a                n/a   22,841
+``delay_add_split``    detailed place    +32.7     0       +18.3     n/a                n/a   22,869
 =====================  ================  ========  ======  ========  =================  ====  ==========
+
+The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
+``placement_closure.rst`` (the last four rows).
