@@ -47,7 +47,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=counters",
+      "+test=backpressure",
+      "+test=fields",
+      "+test=reset",
+      "+test=bist",
+      "+test=results",
+      "+test=config",
+      "+test=probes",
+      "+test=backpressure +seed=2",
+      "+test=counters +seed=2",
+      "+test=fields +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
