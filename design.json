@@ -58,7 +58,7 @@
       "+test=probes",
       "+test=backpressure +seed=2",
       "+test=counters +seed=2",
-      "+test=fields +seed=2"
+      "+test=faults +sram_fault=result"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,6 +16,21 @@ module fakeregfile_128x64 (
 
   reg [63:0] memory [0:127];
 
+  // Fault injection
+  // +sram_fault=counter holds bit 41 of word 21 at zero in every copy of
+  // this model, so that BIST has a fault to find. Off by default.
+  reg  [63:0] fault_kind;
+  reg         fault;
+  wire [63:0] fault_mask;
+
+  assign fault_mask = 64'd1 << 41;
+
+  initial begin
+    fault = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_kind))
+      fault = fault_kind == "counter";
+  end
+
   // Read port
   always @(posedge rclk)
     if (ren_in)
@@ -24,6 +39,7 @@ module fakeregfile_128x64 (
   // Write port, bit mask high writes
   always @(posedge wclk)
     if (wen_in)
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[waddr_in] <= ((memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in))
+                         & ~(fault && waddr_in == 7'd21 ? fault_mask : 64'd0);
 
 endmodule
