@@ -48,3 +48,7 @@ endef
 
 # $(call simulate,FILES,LIBRARY_FILES,TOP,PLUSARGS,LOG) runs one test with seed 1.
 simulate = poppy sim --threads $(THREADS) $(1) $(addprefix -v ,$(2)) --top $(3) --seed 1 $(4) > $(5) 2>&1
+
+# $(call four_state,FILES,LIBRARY_FILES,TOP) is the command of a short
+# four-state run with seed 1. Plusargs may follow it.
+four_state = poppy sim --threads 4 $(1) $(addprefix -v ,$(2)) --top $(3) --seed 1
