@@ -168,7 +168,9 @@ module rfo_stream_out (
   assign m_axis_tdata  = out_beat[BEAT_BITS-1 -: 512];
   assign m_axis_tkeep  = out_beat[65 +: 64];
   assign m_axis_tuser  = out_beat[1 +: 64];
-  assign m_axis_tlast  = out_beat[0];
+  // The output register is not reset, so tlast is qualified with the valid
+  // to keep it known from reset until the first beat.
+  assign m_axis_tlast  = out_valid & out_beat[0];
 
   // ==========================================================================
   // Admission credits
