@@ -52,3 +52,7 @@ simulate = poppy sim --threads $(THREADS) $(1) $(addprefix -v ,$(2)) --top $(3) 
 # $(call four_state,FILES,LIBRARY_FILES,TOP) is the command of a short
 # four-state run with seed 1. Plusargs may follow it.
 four_state = poppy sim --threads 4 $(1) $(addprefix -v ,$(2)) --top $(3) --seed 1
+
+# Gate-level simulation of a netlist with the kit's cell models, timing
+# checks off. The script that uses it adds files, libraries, top and plusargs.
+gate_simulate := poppy sim --threads 4 -nospecify --seed 1
