@@ -12,7 +12,8 @@ FLOW     := build/flow
 PLACED   := $(FLOW)/8_detail_place.def
 
 .PHONY: all synth floorplan place early bench flowcheck picture clean FORCE \
-        equiv test-gates test-flowcheck test-collar test-collar-scan ci signoff-quick
+        equiv test-gates test-flowcheck test-collar test-collar-scan ci signoff-quick \
+        scan-shift test-scan-shift xcheck test-xcheck
 .DELETE_ON_ERROR:
 
 all: place
@@ -138,6 +139,30 @@ bench:
 	    test $$status -eq 0 && tail -1 build/bench/workload.log | grep -qx 'BENCH PASS'
 
 # ------------------------------------------------------------------------------
+# Scan shift and unknown outputs
+# ------------------------------------------------------------------------------
+
+scan-shift: $(FLOW)/8_detail_place.odb
+	SIMULATE="$(gate_simulate)" checks/scan_shift.sh $(FLOW)/8_detail_place.v build/scan_shift
+
+test-scan-shift: $(FLOW)/8_detail_place.odb
+	SIMULATE="$(gate_simulate)" checks/test_scan_shift.sh $(FLOW)/8_detail_place.v
+
+XCHECK_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
+                    asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+XCHECK := $(call four_state,$(RTL) $(wildcard rtl/models/*.v) tests/xcheck/xcheck_tb.sv,$(XCHECK_CELLS),xcheck_tb)
+
+# The run passes only on exit 0 with the verdict line.
+xcheck:
+	@mkdir -p build/xcheck
+	@$(XCHECK) > build/xcheck/xcheck.log 2>&1; status=$$?; grep '^xcheck:' build/xcheck/xcheck.log || tail -20 build/xcheck/xcheck.log; \
+	    test $$status -eq 0 && grep -q '^xcheck: PASS' build/xcheck/xcheck.log
+
+test-xcheck:
+	@mkdir -p build/xcheck
+	XCHECK="$(XCHECK)" checks/test_xcheck.sh build/xcheck
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -146,7 +171,7 @@ signoff-quick:
 
 # Every step runs even after one has failed, so that a landing shows all of its
 # faults at once. Any failure fails the whole run.
-CI_STEPS := signoff-quick place test-gates flowcheck test-flowcheck test-collar test-collar-scan equiv early
+CI_STEPS := signoff-quick xcheck test-xcheck place test-gates flowcheck test-flowcheck test-collar test-collar-scan scan-shift test-scan-shift equiv early
 
 ci: tools-check
 	@failed=""; \
@@ -162,4 +187,4 @@ picture: $(FLOW)/8_detail_place.odb
 	python3 flow/picture.py
 
 clean:
-	rm -rf build/synth build/flow build/stamps build/signoff build/bench build/equiv
+	rm -rf build/synth build/flow build/stamps build/signoff build/bench build/equiv build/scan_shift build/xcheck
