@@ -20,7 +20,11 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 ``input_gaps``         detailed place    +36.9     0       +17.0     n/a                n/a   22,841
 ``collar_bypass``      detailed place    +1.2      0       +18.4     n/a                n/a   22,841
 ``delay_add_split``    detailed place    +32.7     0       +18.3     n/a                n/a   22,869
+``tlast_known``        detailed place    +18.8     0       +19.0     n/a                n/a   22,865
 =====================  ================  ========  ======  ========  =================  ====  ==========
 
 The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
-``placement_closure.rst`` (the last four rows).
+``placement_closure.rst`` (the four rows after them). ``tlast_known`` follows
+the qualification of ``m_axis_tlast`` with the valid, and its worst paths are
+the delay unit's carry-save stage and the capture of T4 into the delay unit,
+at 8 to 19 gates.
