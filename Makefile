@@ -13,7 +13,7 @@ PLACED   := $(FLOW)/8_detail_place.def
 
 .PHONY: all synth floorplan place early bench flowcheck picture clean FORCE \
         equiv test-gates test-flowcheck test-collar test-collar-scan ci signoff-quick \
-        scan-shift test-scan-shift xcheck test-xcheck
+        scan-shift test-scan-shift xcheck test-xcheck cts route finish
 .DELETE_ON_ERROR:
 
 all: place
@@ -43,6 +43,10 @@ PREVIOUS_5_scan_swap     := $(STAMPS)/4_grid.sum
 PREVIOUS_6_global_place  := $(STAMPS)/5_scan_swap.sum
 PREVIOUS_7_scan_stitch   := $(STAMPS)/6_global_place.sum
 PREVIOUS_8_detail_place  := $(STAMPS)/7_scan_stitch.sum
+PREVIOUS_9_cts           := $(STAMPS)/8_detail_place.sum
+PREVIOUS_10_global_route := $(STAMPS)/9_cts.sum
+PREVIOUS_11_detail_route := $(STAMPS)/10_global_route.sum
+PREVIOUS_12_finish       := $(STAMPS)/11_detail_route.sum
 
 $(STAMPS)/%.sum: FORCE
 	$(call stamp,$(FLOW_COMMON) flow/$*.tcl $(SDC) $(PREVIOUS_$*))
@@ -56,6 +60,10 @@ $(STAMPS)/5_scan_swap.sum:    | $(FLOW)/4_grid.odb
 $(STAMPS)/6_global_place.sum: | $(FLOW)/5_scan_swap.odb
 $(STAMPS)/7_scan_stitch.sum:  | $(FLOW)/6_global_place.odb
 $(STAMPS)/8_detail_place.sum: | $(FLOW)/7_scan_stitch.odb
+$(STAMPS)/9_cts.sum:           | $(FLOW)/8_detail_place.odb
+$(STAMPS)/10_global_route.sum: | $(FLOW)/9_cts.odb
+$(STAMPS)/11_detail_route.sum: | $(FLOW)/10_global_route.odb
+$(STAMPS)/12_finish.sum:       | $(FLOW)/11_detail_route.odb
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -80,6 +88,13 @@ $(FLOW)/%.odb: $(STAMPS)/%.sum
 floorplan: $(FLOW)/4_grid.odb
 
 place: $(FLOW)/8_detail_place.odb
+
+# Clock tree, routing and finish are a first trial, outside CI.
+cts: $(FLOW)/9_cts.odb
+
+route: $(FLOW)/11_detail_route.odb
+
+finish: $(FLOW)/12_finish.odb
 
 # ------------------------------------------------------------------------------
 # Checks

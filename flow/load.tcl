@@ -5,9 +5,18 @@
 source flow/settings.tcl
 source flow/gates.tcl
 
-proc load_stage {stage} {
-    foreach file $::liberty_files {
-        read_liberty $file
+proc load_stage {stage {corners slow}} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach file [dict get $::corner_liberty $corner] {
+                read_liberty -corner $corner $file
+            }
+        }
+    } else {
+        foreach file $::liberty_files {
+            read_liberty $file
+        }
     }
     read_db $::results/$stage.odb
     read_constraints $::sdc_file
@@ -20,4 +29,48 @@ proc load_stage {stage} {
 proc save_stage {stage} {
     write_db  $::results/$stage.odb
     write_def $::results/$stage.def
+}
+
+# Worst setup and hold endpoint of each path group at every corner
+proc report_corners {} {
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            puts "timing: $corner $delay"
+            report_checks -path_delay $delay -corner $corner -format end -group_path_count 1
+        }
+    }
+    report_tns -max
+    report_tns -min
+}
+
+# Latency of the register and macro clock pins at each corner, lowest, mean and
+# highest, read midway between early and late arrival.
+proc report_clock_arrivals {} {
+    set register_pins {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} { lappend register_pins $pin }
+    }
+    set macro_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name {clk rclk wclk} {
+            if {[$inst findITerm $name] ne "NULL"} { lappend macro_pins [get_pins [plain_name [$inst getName]]/$name] }
+        }
+    }
+    foreach corner {slow fast} {
+        foreach {kind pins} [list registers $register_pins macros $macro_pins] {
+            set times {}
+            foreach pin $pins {
+                with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
+                if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                    lappend times [expr {($early + $late) / 2}]
+                }
+            }
+            if {![llength $times]} continue
+            set times [lsort -real $times]
+            puts [format "clock: %-5s %-9s %6d pins latency %7.1f min %7.1f mean %7.1f max ps" $corner $kind \
+                      [llength $times] [lindex $times 0] \
+                      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+        }
+    }
 }

@@ -13,19 +13,25 @@ set cell_lefs    [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                        $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram_256x128}
 
-# Slow corner only. SLVT is loaded for repair; its share of cells is held to the
-# specification's limit by the floorplan check.
-set liberty_files {}
-foreach vt {RVT LVT SLVT} {
-    foreach group [list SEQ_${vt}_SS_nldm_220123.lib INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                        SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz \
-                        OA_${vt}_SS_nldm_211120.lib.gz] {
-        lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_$group
+# The slow corner is the one timed up to placement. SLVT is loaded for repair;
+# its share of cells is held to the specification's limit by the floorplan
+# check. From the clock tree on, the fast corner is added for hold. The macros
+# have a typical view only, which serves both corners.
+foreach {corner grade} {slow SS fast FF} {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group [list SEQ_${vt}_${grade}_nldm_220123.lib INVBUF_${vt}_${grade}_nldm_220122.lib.gz \
+                            SIMPLE_${vt}_${grade}_nldm_211120.lib.gz AO_${vt}_${grade}_nldm_211120.lib.gz \
+                            OA_${vt}_${grade}_nldm_211120.lib.gz] {
+            lappend files $platform/lib/NLDM/asap7sc7p5t_$group
+        }
     }
+    foreach master $macro_masters {
+        lappend files $platform/lib/NLDM/$master.lib
+    }
+    dict set corner_liberty $corner $files
 }
-foreach master $macro_masters {
-    lappend liberty_files $platform/lib/NLDM/$master.lib
-}
+set liberty_files [dict get $corner_liberty slow]
 
 # ------------------------------------------------------------------------------
 # Run

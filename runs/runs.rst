@@ -21,6 +21,7 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 ``collar_bypass``      detailed place    +1.2      0       +18.4     n/a                n/a   22,841
 ``delay_add_split``    detailed place    +32.7     0       +18.3     n/a                n/a   22,869
 ``tlast_known``        detailed place    +18.8     0       +19.0     n/a                n/a   22,865
+``first_route``        finish (fill)     +99.7     0       +3.6      0 (36 adjusted)    18    23,538
 =====================  ================  ========  ======  ========  =================  ====  ==========
 
 The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
@@ -28,3 +29,9 @@ The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
 the qualification of ``m_axis_tlast`` with the valid, and its worst paths are
 the delay unit's carry-save stage and the capture of T4 into the delay unit,
 at 8 to 19 gates.
+
+``first_route`` takes the ``tlast_known`` placement through the clock tree and
+routing. Its slack comes from extracted wires with the tree built, and its hold
+is taken at the fast corner. Its DRC count is the router's own check, whose 18
+markers all lie between supply straps on M8 and M9. Its record is
+``first_route.rst``.
