@@ -32,15 +32,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 straps stand in the free two thirds of M7, so the M6 to M9 via stacks miss
 # the reserved stripes. M8 straps lie between M6 straps, so those stacks cross
 # no M8 strap of the other net. The cut pitches keep the V6 and V8 arrays at the
-# deck's spacing.
+# deck's spacing. Wires over 1.0 um wide that run side by side need 1.0 um
+# between them, which sets the spacing of the M8 and M9 pairs.
 set m9_offset [expr {$strap_pitch / 4}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch [expr {$strap_pitch / 4}] -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$strap_pitch / 4}] -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch $strap_pitch -offset [expr {$strap_pitch / 8}]
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch $strap_pitch -offset $m9_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch $strap_pitch -offset [expr {$strap_pitch / 8}]
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch $strap_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
