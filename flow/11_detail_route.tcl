@@ -23,13 +23,9 @@ save_stage 11_detail_route
 # Reports on extracted wires
 # ------------------------------------------------------------------------------
 
-# The SPEF is read once for each corner. Read once for both, it leaves hold at
-# the fast corner a few ps away from sign-off's.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/11_detail_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/11_detail_route.spef
-}
+read_spef $results/11_detail_route.spef
 report_design_area
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout

@@ -36,9 +36,7 @@ write_sdc $results/12_finish.sdc
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/12_finish.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/12_finish.spef
-}
+read_spef $results/12_finish.spef
 report_design_area
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout

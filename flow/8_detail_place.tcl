@@ -11,6 +11,20 @@ load_stage 7_scan_stitch
 
 estimate_parasitics -placement
 buffer_ports
+
+# The functional constraints hold the scan inputs and bist_start by case
+# analysis, so buffer_ports leaves them out. They switch in their own modes and
+# get a buffer each, 2 um inside the pin.
+set block [ord::get_db_block]
+foreach port [get_ports {scan_in* bist_start}] {
+    set name  [get_full_name $port]
+    set box   [[[$block findBTerm $name] getBPins] getBBox]
+    set x     [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y     [expr {[ord::dbu_to_microns [$box yMax]] + 2.0}]
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+        -buffer_name input_buffer -net_name [string map {[ _ ] {}} $name]_buffered
+}
 repair_design
 
 # ------------------------------------------------------------------------------

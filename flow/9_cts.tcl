@@ -143,11 +143,9 @@ report_clock_arrivals
 # The constraints place the port budgets at the mean clock arrival once the
 # tree stands, so they are read again.
 set ::clock_tree_built 1
-read_constraints $sdc_file
+read_mode_constraints
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_corners
 
 # ------------------------------------------------------------------------------
 # Timing repair

@@ -5,25 +5,46 @@
 source flow/settings.tcl
 source flow/gates.tcl
 
+# One corner loads the functional constraints alone. Several corners load every
+# mode at each of them, as scenes named MODE_CORNER, so that repair sees the
+# scan and BIST paths too. The first mode stays the mode of commands.
 proc load_stage {stage {corners slow}} {
     if {[llength $corners] > 1} {
-        define_corners {*}$corners
+        set read {}
         foreach corner $corners {
             foreach file [dict get $::corner_liberty $corner] {
-                read_liberty -corner $corner $file
+                if {$file in $read} continue
+                read_liberty $file
+                lappend read $file
             }
         }
+        read_db $::results/$stage.odb
+        read_mode_constraints $corners
     } else {
         foreach file $::liberty_files {
             read_liberty $file
         }
+        read_db $::results/$stage.odb
+        read_constraints $::sdc_file
     }
-    read_db $::results/$stage.odb
-    read_constraints $::sdc_file
     source $::platform/setRC.tcl
     set_routing_layers -signal $::signal_layers
     set_dont_use $::dont_use
     set_thread_count $::thread_count
+}
+
+# Reading a mode again replaces its clock, case analysis and port delays, which
+# moves the port budgets onto the built tree.
+proc read_mode_constraints {{corners {slow fast}}} {
+    set scenes [sta::scenes]
+    foreach {mode file} $::mode_sdc_files {
+        read_constraints $file -mode $mode
+        foreach corner $corners {
+            if {"${mode}_$corner" in [lmap scene $scenes { $scene name }]} continue
+            define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_liberty $corner]
+        }
+    }
+    set_mode [lindex $::mode_sdc_files 0]
 }
 
 proc save_stage {stage} {
@@ -31,20 +52,20 @@ proc save_stage {stage} {
     write_def $::results/$stage.def
 }
 
-# Worst setup and hold endpoint of each path group at every corner
+# Worst setup and hold endpoint of each path group in every scene
 proc report_corners {} {
-    foreach corner {slow fast} {
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
         foreach delay {max min} {
-            puts "timing: $corner $delay"
-            report_checks -path_delay $delay -corner $corner -format end -group_path_count 1
+            puts "timing: $scene $delay"
+            report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1
         }
     }
     report_tns -max
     report_tns -min
 }
 
-# Latency of the register and macro clock pins at each corner, lowest, mean and
-# highest, read midway between early and late arrival.
+# Latency of the register and macro clock pins in each functional scene,
+# lowest, mean and highest, read midway between early and late arrival.
 proc report_clock_arrivals {} {
     set register_pins {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -57,18 +78,18 @@ proc report_clock_arrivals {} {
             if {[$inst findITerm $name] ne "NULL"} { lappend macro_pins [get_pins [plain_name [$inst getName]]/$name] }
         }
     }
-    foreach corner {slow fast} {
+    foreach scene {func_slow func_fast} {
         foreach {kind pins} [list registers $register_pins macros $macro_pins] {
             set times {}
             foreach pin $pins {
-                with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
+                with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
                 if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
                     lappend times [expr {($early + $late) / 2}]
                 }
             }
             if {![llength $times]} continue
             set times [lsort -real $times]
-            puts [format "clock: %-5s %-9s %6d pins latency %7.1f min %7.1f mean %7.1f max ps" $corner $kind \
+            puts [format "clock: %-9s %-9s %6d pins latency %7.1f min %7.1f mean %7.1f max ps" $scene $kind \
                       [llength $times] [lindex $times 0] \
                       [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
         }
