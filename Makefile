@@ -182,7 +182,7 @@ test-xcheck:
 # ------------------------------------------------------------------------------
 
 signoff-quick:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).quick
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).quick
 
 # Every step runs even after one has failed, so that a landing shows all of its
 # faults at once. Any failure fails the whole run.
