@@ -11,6 +11,7 @@ MACROS = ["fakeregfile_128x64", "fakeram_256x64", "fakeram7_64x256", "fakeram_25
 OUTPUT_PINS = r"Y|Q|QN|Z|ZN|CON|SN|GCLK|H|L|\w*_out|\w*out"
 CLOCK_PINS = r"(?i)\w*clk\w*|clock"
 CONTROL = r"(^|[./])(u_)?bist|(^|[./])scan_(mode|en|enable)\b"
+REPAIR_CELLS = re.compile(r"(BUF|INV|HB)")
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -396,8 +397,9 @@ def later(first, second):
 
 
 class Checker:
-    def __init__(self, design, macros, output_pins, clock_pins, control):
+    def __init__(self, design, macros, output_pins, clock_pins, control, repair=None):
         self.design = design
+        self.repair = re.compile(repair) if repair else None
         self.macro_types = set(macros)
         self.output_pin = re.compile(output_pins)
         self.clock_pin = re.compile(clock_pins)
@@ -462,6 +464,15 @@ class Checker:
             return "unplaced"
         return "outside"
 
+    # Timing repair adds buffers and pairs of inverters under names of its own,
+    # and they change no logic.
+    def is_buffer(self, cell_index):
+        if self.repair is None:
+            return False
+        name, cell_type, _ = self.design.cells[cell_index]
+        leaf = re.split(r"[./]", name)[-1]
+        return self.repair.fullmatch(leaf) is not None and REPAIR_CELLS.match(cell_type) is not None
+
     def boundary(self, cell_index):
         return cell_index in self.sequential or cell_index in self.macros
 
@@ -499,6 +510,7 @@ class Checker:
                 else:
                     part = Summary()
                     inside = self.placement(cell_index, wrapper) == "inside"
+                    step = 0 if not inside and self.is_buffer(cell_index) else 1
                     for next_net in nets:
                         after = memo.get(next_net, Summary())
                         if not after.functional:
@@ -510,9 +522,9 @@ class Checker:
                                 part.inside = later(part.inside, after.inside + 1)
                         else:
                             if after.inside is not None:
-                                part.inside = later(part.inside, after.inside + 1)
+                                part.inside = later(part.inside, after.inside + step)
                             if after.plain is not None:
-                                part.plain = later(part.plain, after.plain + 1)
+                                part.plain = later(part.plain, after.plain + step)
                             part.open = part.open or after.open
                 summary.functional = summary.functional or part.functional
                 summary.inside = later(summary.inside, part.inside)
@@ -631,6 +643,9 @@ def main():
     parser.add_argument("--output-pins", default=OUTPUT_PINS, metavar="REGEX")
     parser.add_argument("--clock-pins", default=CLOCK_PINS, metavar="REGEX")
     parser.add_argument("--control", default=CONTROL, metavar="REGEX")
+    parser.add_argument("--repair", metavar="REGEX",
+                        help="names of the buffers and inverters that timing repair adds, "
+                             "which count no depth outside the collar")
     arguments = parser.parse_args()
 
     # Read and flatten
@@ -656,7 +671,7 @@ def main():
         return 2
 
     checker = Checker(design, arguments.macros, arguments.output_pins,
-                      arguments.clock_pins, arguments.control)
+                      arguments.clock_pins, arguments.control, arguments.repair)
     if not checker.macros:
         print(f"collar_depth: no macro of {', '.join(arguments.macros)} in {arguments.netlist}",
               file=sys.stderr)
@@ -676,6 +691,18 @@ def main():
 
     summary = (f"collar_depth: {len(checker.macros)} macros, {len(checked)} pins checked, "
                f"worst depth {worst} (limit {arguments.limit})")
+
+    # Repair buffers
+    # The same paths are counted again with every buffer as a gate, so that the
+    # buffers that repair put between a collar and its macro are reported.
+    if arguments.repair:
+        depths = {(macro, pin): depth for macro, pin, _, depth in checked}
+        counted = Checker(design, arguments.macros, arguments.output_pins,
+                          arguments.clock_pins, arguments.control).run()
+        extra = [depth - depths[(macro, pin)] for macro, pin, kind, depth in counted
+                 if kind == "checked" and depth > depths.get((macro, pin), depth)]
+        print(f"collar_depth: {len(extra)} pins have repair buffers beside their collar gates, "
+              f"at most {max(extra, default=0)}")
     if unresolved:
         print(f"{summary}, {len(unresolved)} pins unresolved: FAIL")
         return 2

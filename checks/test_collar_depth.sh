@@ -12,7 +12,8 @@ failures=0
 expect() {
     local code=$1
     local netlist=$2
-    "$here/collar_depth.py" "$netlist"
+    shift 2
+    "$here/collar_depth.py" "$netlist" "$@"
     local result=$?
     if [ "$result" -ne "$code" ]; then
         echo "$(basename "$netlist"): exit $result, expected $code"
@@ -22,6 +23,9 @@ expect() {
 
 expect 1 "$cases/collar_depth_bad.v"
 expect 0 "$cases/collar_depth_good.v"
+expect 1 "$cases/collar_depth_repaired.v"
+expect 0 "$cases/collar_depth_repaired.v" --repair 'hold[0-9]+'
+expect 1 "$cases/collar_depth_buffered.v" --repair 'hold[0-9]+'
 
 if [ "$failures" -ne 0 ]; then
     echo "test_collar_depth: FAIL"
