@@ -234,18 +234,6 @@ set high_pins [lmap layer [dict keys $layers_used] {
 }]
 result [expr {![llength $high_pins]}] "signal pins on [lsort [dict keys $layers_used]]"
 
-set signal_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $high_level} { incr signal_wires }
-    }
-}
-result [expr {$signal_wires == 0}] "$signal_wires signal wire shapes above $high_layer"
-
 # M7 blockages must run the full height, and cover at least a third of the width.
 set covered 0.0
 set stripes {}
@@ -255,19 +243,55 @@ foreach obstruction [$block getObstructions] {
     lassign [box_um $box] left bottom right top
     if {$bottom > $die_bottom + 1e-3 || $top < $die_top - 1e-3} continue
     set covered [expr {$covered + $right - $left}]
-    lappend stripes $left
+    lappend stripes [list $left $right]
 }
 set share [expr {$covered / ($die_right - $die_left)}]
 result [expr {$share >= $fabric_share && $share < $fabric_share + 0.03}] \
     [format "M7 reserved %.1f%% of the width in %d full-height stripes, target %.1f%%" \
          [expr {100 * $share}] [llength $stripes] [expr {100 * $fabric_share}]]
-set stripes [lsort -real $stripes]
+set stripes [lsort -real -index 0 $stripes]
 set steady 1
 for {set index 2} {$index < [llength $stripes] - 1} {incr index} {
-    set step [expr {[lindex $stripes $index] - [lindex $stripes $index-1]}]
+    set step [expr {[lindex $stripes $index 0] - [lindex $stripes $index-1 0]}]
     if {abs($step - $strap_pitch) > 0.01} { set steady 0 }
 }
 result $steady "M7 stripes repeat on the $strap_pitch um strap pitch"
+
+proc in_stripe {left right} {
+    foreach stripe $::stripes {
+        if {$right > [lindex $stripe 0] + 1e-3 && $left < [lindex $stripe 1] - 1e-3} { return 1 }
+    }
+    return 0
+}
+
+# Routed signal wires, once the design is routed
+set signal_wires 0
+set reserved_shapes 0
+set routed_nets 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed_nets
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+            set level [[$via getTopLayer] getRoutingLevel]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+            set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level > $high_level} { incr signal_wires }
+        if {"M7" in $layers && [in_stripe [um [$shape xMin]] [um [$shape xMax]]]} { incr reserved_shapes }
+    }
+}
+result [expr {$signal_wires == 0}] "$signal_wires signal wire shapes above $high_layer in $routed_nets routed nets"
+result [expr {$reserved_shapes == 0}] "$reserved_shapes signal wire shapes on M7 inside the reserved stripes"
 
 # ------------------------------------------------------------------------------
 # Scan chains
