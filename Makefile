@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile -- readfield_oam build from RTL to placement and checks
+# Makefile -- readfield_oam build from RTL to GDS, checks and sign-off
 # ==============================================================================
 
 include tools/tools.mk
@@ -13,7 +13,8 @@ PLACED   := $(FLOW)/8_detail_place.def
 
 .PHONY: all synth floorplan place early bench flowcheck picture clean FORCE \
         equiv test-gates test-flowcheck test-collar test-collar-scan ci signoff-quick \
-        scan-shift test-scan-shift xcheck test-xcheck cts route finish
+        scan-shift test-scan-shift xcheck test-xcheck cts route finish eco gds views signoff \
+        final-floorplan test-flowcheck-routed final-collar final-scan-shift
 .DELETE_ON_ERROR:
 
 all: place
@@ -47,6 +48,7 @@ PREVIOUS_9_cts           := $(STAMPS)/8_detail_place.sum
 PREVIOUS_10_global_route := $(STAMPS)/9_cts.sum
 PREVIOUS_11_detail_route := $(STAMPS)/10_global_route.sum
 PREVIOUS_12_finish       := $(STAMPS)/11_detail_route.sum
+PREVIOUS_13_eco          := $(STAMPS)/12_finish.sum
 
 $(STAMPS)/%.sum: FORCE
 	$(call stamp,$(FLOW_COMMON) flow/$*.tcl $(SDC) $(PREVIOUS_$*))
@@ -64,6 +66,7 @@ $(STAMPS)/9_cts.sum:           | $(FLOW)/8_detail_place.odb
 $(STAMPS)/10_global_route.sum: | $(FLOW)/9_cts.odb
 $(STAMPS)/11_detail_route.sum: | $(FLOW)/10_global_route.odb
 $(STAMPS)/12_finish.sum:       | $(FLOW)/11_detail_route.odb
+$(STAMPS)/13_eco.sum:          | $(FLOW)/12_finish.odb
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -89,12 +92,14 @@ floorplan: $(FLOW)/4_grid.odb
 
 place: $(FLOW)/8_detail_place.odb
 
-# Clock tree, routing and finish are a first trial, outside CI.
+# Clock tree, routing and finish run outside CI.
 cts: $(FLOW)/9_cts.odb
 
 route: $(FLOW)/11_detail_route.odb
 
 finish: $(FLOW)/12_finish.odb
+
+eco: $(FLOW)/13_eco.odb
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -198,8 +203,70 @@ ci: tools-check
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: all steps passed"
 
-picture: $(FLOW)/8_detail_place.odb
-	python3 flow/picture.py
+picture: $(FLOW)/13_eco.odb
+	PICTURE_STAGE=13_eco python3 flow/picture.py
+
+# ------------------------------------------------------------------------------
+# GDS and hand-off views
+# ------------------------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+VIEWS      := build/views
+
+gds: $(FLOW)/13_eco.gds
+
+$(FLOW)/13_eco.gds: $(FLOW)/13_eco.odb flow/gds.py
+	@mkdir -p $(FLOW)/logs
+	$(PYTHON_EXE) flow/gds.py $(FLOW)/13_eco.def $@ > $(FLOW)/logs/gds.log 2>&1 || (tail -20 $(FLOW)/logs/gds.log; rm -f $@; exit 1)
+	@grep '^gds:' $(FLOW)/logs/gds.log
+
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+
+# The slow session writes every view but the fast model, and the fast session
+# reads the SPEF of the slow one.
+$(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef .sdc _slow.lib) &: $(FLOW)/13_eco.odb flow/14_views.tcl $(FLOW_COMMON) $(SDC)
+	@mkdir -p $(FLOW)/logs
+	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/14_views.tcl > $(FLOW)/logs/views_slow.log 2>&1 \
+	    || (tail -20 $(FLOW)/logs/views_slow.log; exit 1)
+	@grep '^model:' $(FLOW)/logs/views_slow.log
+
+$(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN).spef
+	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/14_views.tcl > $(FLOW)/logs/views_fast.log 2>&1 \
+	    || (tail -20 $(FLOW)/logs/views_fast.log; exit 1)
+	@grep '^model:' $(FLOW)/logs/views_fast.log
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The project's own checks of the final layout, for the targets that the
+# sign-off command does not measure.
+FINAL      := $(FLOW)/13_eco
+REPAIRED   := (rebuffer|hold|split|wire|input|output)[0-9]+
+OWN_CHECKS := final-floorplan test-flowcheck-routed final-collar final-scan-shift xcheck
+
+final-floorplan: $(FINAL).odb
+	CHECK_DEF=$(FINAL).def $(LAYOUT) flow/check_floorplan.tcl
+
+test-flowcheck-routed: $(FINAL).odb
+	LAYOUT="$(LAYOUT)" checks/test_flowcheck_routed.sh $(FINAL).def
+
+final-collar: $(FINAL).odb
+	checks/collar_depth.py $(FINAL).v --repair '$(REPAIRED)'
+
+final-scan-shift: $(FINAL).odb
+	SIMULATE="$(gate_simulate)" checks/scan_shift.sh $(FINAL).v build/scan_shift_final
+
+# Rebuilds every stage whose inputs changed, runs the whole sign-off and then
+# the own checks, each after a failure too. RECORD=1 renews runs/signoff.csv.
+signoff: gds views
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml -j 4 $(if $(RECORD),--record) || failed=" sign-off"; \
+	for step in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off command and own checks passed"
 
 clean:
-	rm -rf build/synth build/flow build/stamps build/signoff build/bench build/equiv build/scan_shift build/xcheck
+	rm -rf build/synth build/flow build/stamps build/signoff build/bench build/equiv build/scan_shift build/scan_shift_final build/xcheck build/views
