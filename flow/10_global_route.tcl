@@ -60,7 +60,7 @@ report_corners
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

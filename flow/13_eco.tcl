@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design_rules
 repair_timing -hold -hold_margin 0 -hold_missed_only
 
 set changed 0

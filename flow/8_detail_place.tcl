@@ -25,7 +25,7 @@ foreach port [get_ports {scan_in* bist_start}] {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
         -buffer_name input_buffer -net_name [string map {[ _ ] {}} $name]_buffered
 }
-repair_design
+repair_design_rules
 
 # ------------------------------------------------------------------------------
 # Legal placement

@@ -151,7 +151,7 @@ report_corners
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 

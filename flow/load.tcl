@@ -52,6 +52,25 @@ proc save_stage {stage} {
     write_def $::results/$stage.def
 }
 
+# The test controls are constant in every mode, so design repair would pass
+# their nets by, though they reach every collar and scan flop and are checked
+# for slew and capacitance all the same. Their case analysis is lifted while
+# design rules are repaired, and the constraints are read again after it.
+proc repair_design_rules {} {
+    set multi_mode [expr {[llength [sta::scenes]] > 1}]
+    set modes [expr {$multi_mode ? [dict keys $::mode_sdc_files] : {{}}}]
+    foreach mode $modes {
+        if {$mode ne ""} { set_mode $mode }
+        unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
+    }
+    repair_design
+    if {$multi_mode} {
+        read_mode_constraints
+    } else {
+        read_constraints $::sdc_file
+    }
+}
+
 # Worst setup and hold endpoint of each path group in every scene
 proc report_corners {} {
     foreach scene [lmap scene [sta::scenes] { $scene name }] {
