@@ -30,18 +30,23 @@ check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M9 straps stand in the free two thirds of M7, so the M6 to M9 via stacks miss
-# the reserved stripes. M8 straps lie between M6 straps, so those stacks cross
-# no M8 strap of the other net. The cut pitches keep the V6 and V8 arrays at the
-# deck's spacing. Wires over 1.0 um wide that run side by side need 1.0 um
-# between them, which sets the spacing of the M8 and M9 pairs.
-set m9_offset [expr {$strap_pitch / 4}]
+# the reserved stripes. Two pairs of M9 straps sit in each free span, one at
+# either end, which keeps the M6 run from any cell to a stack within about
+# 5 um. M8 straps lie between M6 straps, so those stacks cross no M8 strap of
+# the other net. The cut pitches keep the V6 and V8 arrays at the deck's
+# spacing. Wires over 1.0 um wide that run side by side need 1.0 um between
+# them, which sets the spacing of the M8 and M9 pairs.
+set stripe_offset [expr {$strap_pitch * 3 / 4}]
+set m9_offsets    {0.0 9.6}
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch [expr {$strap_pitch / 4}] -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$strap_pitch / 4}] -offset 1.5
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch $strap_pitch -offset [expr {$strap_pitch / 8}]
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch $strap_pitch -offset $m9_offset -extend_to_boundary
+foreach offset $m9_offsets {
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $offset -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -63,14 +68,14 @@ check_grid
 # ------------------------------------------------------------------------------
 
 # One third of M7 belongs to the chip's fabric routing. It is kept as full
-# height stripes halfway between the M9 straps, one strap pitch apart. The die
+# height stripes between the pairs of M9 straps, one strap pitch apart. The die
 # edges clip the outer stripes, so the stripes are widened a track at a time
 # until the reserved width is at least a third of the die.
 set m7         [$tech findLayer M7]
 set m7_pitch   [ord::dbu_to_microns [$m7 getPitch]]
 set die_top    [$die yMax]
 set die_right  [ord::dbu_to_microns [$die xMax]]
-set first_centre [expr {$core_left + $m9_offset + $strap_pitch / 2}]
+set first_centre [expr {$core_left + $stripe_offset}]
 while {$first_centre - $strap_pitch > 0} {
     set first_centre [expr {$first_centre - $strap_pitch}]
 }
