@@ -5,10 +5,10 @@
 include = "signoff/readfield_oam.limits.toml"
 design  = "design.json"
 
-# The placed DEF stands in for the routed layout until routing lands.
 [files]
 synth = "build/synth/readfield_oam.v"
-def   = "build/flow/8_detail_place.def"
+def   = "build/flow/13_eco.def"
+gds   = "build/flow/13_eco.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -57,3 +57,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched during placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tuser[32]", "s_axis_tuser[33]"]
+reason = "the output sideband carries the packet kind in bits 33:32, so these input bits are replaced and never read"
