@@ -14,7 +14,7 @@ PLACED   := $(FLOW)/8_detail_place.def
 .PHONY: all synth floorplan place early bench flowcheck picture clean FORCE \
         equiv test-gates test-flowcheck test-collar test-collar-scan ci signoff-quick \
         scan-shift test-scan-shift xcheck test-xcheck cts route finish eco gds views signoff \
-        final-floorplan test-flowcheck-routed final-collar final-scan-shift
+        final-floorplan test-flowcheck-routed final-collar final-scan-shift ir test-ir
 .DELETE_ON_ERROR:
 
 all: place
@@ -243,7 +243,16 @@ $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN).spef
 # sign-off command does not measure.
 FINAL      := $(FLOW)/13_eco
 REPAIRED   := (rebuffer|hold|split|wire|input|output)[0-9]+
-OWN_CHECKS := final-floorplan test-flowcheck-routed final-collar final-scan-shift xcheck
+OWN_CHECKS := final-floorplan test-flowcheck-routed final-collar final-scan-shift xcheck ir test-ir
+
+# The IR drop check reads the instance powers of the last whole sign-off run.
+ir: $(FINAL).odb
+	@mkdir -p build/signoff
+	$(LAYOUT) flow/ir_drop.tcl > build/signoff/ir_drop.log 2>&1; status=$$?; \
+	    grep '^ir:' build/signoff/ir_drop.log || tail -20 build/signoff/ir_drop.log; exit $$status
+
+test-ir: $(FINAL).odb
+	LAYOUT="$(LAYOUT)" checks/test_ir_drop.sh
 
 final-floorplan: $(FINAL).odb
 	CHECK_DEF=$(FINAL).def $(LAYOUT) flow/check_floorplan.tcl
