@@ -112,16 +112,26 @@ Ports                           Place on the south edge
 4 Power grid and M7 reservation
 ===============================
 
-The grid uses M1 and M2 rails, M5 and M6 straps every 6 um, and M8 and M9
-straps every 24 um, with the block's supply pins on M9. M5 straps also cross
-every macro and join its M4 rails. M6 reaches M9 through via stacks under the
-M9 straps, and the M8 straps lie between M6 straps so that these stacks cross
-none of them.
+The grid uses M1 and M2 rails, M5 and M6 straps every 6 um, M8 straps every
+24 um and two pairs of M9 straps in every 24 um, with the block's supply pins
+on M9. M5 straps also cross every macro and join its M4 rails. M6 reaches M9
+through via stacks under the M9 straps, and the M8 straps lie between M6
+straps so that these stacks cross none of them. The M8 and M9 straps are
+1.6 um wide and 1.0 um apart, because the technology asks 1.0 um between
+wires over 1.0 um wide that run side by side.
 
 One third of M7 is reserved for the chip's fabric routing. It is drawn as
-routing blockages over the full die height, 8 um wide and 24 um apart,
-halfway between the M9 straps, so every power via stack lands in the free two
-thirds. Signals are routed on M2 to M7, and M1 carries cell pins only.
+routing blockages over the full die height, 8.1 um wide and 24 um apart, so
+every power via stack lands in the free two thirds. The two M9 pairs stand at
+the ends of each free span, 15.9 um wide. Current from a cell then runs at
+most about 5 um along M6 to a via stack. With one pair in each span the run
+was up to 12 um, and the counter banks in the north band saw the largest
+drop. Signals are routed on M2 to M7, and M1 carries cell pins only.
+
+The specification sets the static drop at 3% of the supply on each rail, with
+2.0 mW for each counter bank and 1.0 mW for each other macro. Cell power
+comes from the workload run of the testbench. The figures are given in the
+README and in the run records.
 
 5 Scan
 ======
@@ -132,4 +142,4 @@ placement the flops are cut into 16 vertical strips of equal count, and each
 chain climbs the west half of its strip and returns down the east half, so it
 starts and ends near the scan ports on the south edge. A chain never ends on a
 flop that is fed from an input port. Each scan output is driven by a buffer of
-its own. The chains hold 1,128 or 1,129 flops.
+its own. The chains hold 1,135 or 1,136 flops.
