@@ -29,8 +29,20 @@ proc load_stage {stage {corners slow}} {
     }
     source $::platform/setRC.tcl
     set_routing_layers -signal $::signal_layers
+    protect_collars
     set_dont_use $::dont_use
     set_thread_count $::thread_count
+}
+
+# Each collar is one AO22 on a macro pin, and the specification allows it no
+# second gate. Setup repair may otherwise rebuild such a cell as an AOI22 and an
+# inverter, so the collar cells are kept as they are.
+proc protect_collars {} {
+    set collars [get_cells -hierarchical {*u_collar_*.u_cell}]
+    if {![llength $collars]} {
+        error "gate: no collar cells found"
+    }
+    set_dont_touch $collars
 }
 
 # Reading a mode again replaces its clock, case analysis and port delays, which
