@@ -30,27 +30,31 @@ check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M9 straps stand in the free two thirds of M7, so the M6 to M9 via stacks miss
-# the reserved stripes. Two pairs of M9 straps sit in each free span, one at
-# either end, which keeps the M6 run from any cell to a stack within about
-# 5 um. M8 straps lie between M6 straps, so those stacks cross no M8 strap of
-# the other net. The cut pitches keep the V6 and V8 arrays at the deck's
-# spacing. Wires over 1.0 um wide that run side by side need 1.0 um between
-# them, which sets the spacing of the M8 and M9 pairs.
+# the reserved stripes. Three pairs of M9 straps sit in each free span, 5 um
+# apart, which keeps the M6 run from any cell to a stack within about 5 um. M6
+# pairs every 3 um share the counter banks' current, the largest in the block.
+# No M6 strap lies under an M8 strap of the other net, so the stacks cross none.
+#
+# A stack's M7 pad is as wide as its M9 strap, and M7 may be at most 0.64 um
+# wide, so the M9 straps are 0.624 um. Two columns of the 0.288 um V6 cuts fit
+# under them at a pitch of 0.334 um, 46 nm apart where the deck asks 45 nm.
+# Wires over 0.5 um wide that run side by side need 0.5 um between them, and
+# the M8 and M9 straps keep 1.0 um.
 set stripe_offset [expr {$strap_pitch * 3 / 4}]
-set m9_offsets    {0.0 9.6}
+set m9_offsets    {0.0 5.0 10.0}
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch [expr {$strap_pitch / 4}] -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$strap_pitch / 4}] -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$strap_pitch / 8}] -offset 1.5
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch $strap_pitch -offset [expr {$strap_pitch / 8}]
 foreach offset $m9_offsets {
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $offset -extend_to_boundary
+    add_pdn_stripe -grid core -layer M9 -width 0.624 -spacing 1.0 -pitch $strap_pitch -offset $offset -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.334 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The macros' rails are on M4. M5 straps cross them and join the M6 straps above.
