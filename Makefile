@@ -268,9 +268,12 @@ final-scan-shift: $(FINAL).odb
 
 # Rebuilds every stage whose inputs changed, runs the whole sign-off and then
 # the own checks, each after a failure too. RECORD=1 renews runs/signoff.csv.
+# A whole run at 4 jobs takes about two hours and 15 GB.
+SIGNOFF_JOBS ?= 4
+
 signoff: gds views
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j 4 $(if $(RECORD),--record) || failed=" sign-off"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || failed=" sign-off"; \
 	for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -66,3 +66,28 @@ reason = "scan flops are swapped in and the chains stitched during placement"
 what   = "unread_input"
 names  = ["s_axis_tuser[32]", "s_axis_tuser[33]"]
 reason = "the output sideband carries the packet kind in bits 33:32, so these input bits are replaced and never read"
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 52% utilization at the floorplan and 1.6:1, long sides west and east
+[[goal]]
+figure = "die_width_um"
+min    = 165.39
+max    = 165.41
+
+[[goal]]
+figure = "die_height_um"
+min    = 263.24
+max    = 263.26
+
+[[goal]]
+figure = "core_width_um"
+min    = 163.23
+max    = 163.25
+
+[[goal]]
+figure = "core_height_um"
+min    = 261.08
+max    = 261.10
