@@ -112,21 +112,24 @@ Ports                           Place on the south edge
 4 Power grid and M7 reservation
 ===============================
 
-The grid uses M1 and M2 rails, M5 and M6 straps every 6 um, M8 straps every
-24 um and two pairs of M9 straps in every 24 um, with the block's supply pins
-on M9. M5 straps also cross every macro and join its M4 rails. M6 reaches M9
-through via stacks under the M9 straps, and the M8 straps lie between M6
-straps so that these stacks cross none of them. The M8 and M9 straps are
-1.6 um wide and 1.0 um apart, because the technology asks 1.0 um between
-wires over 1.0 um wide that run side by side.
+The grid uses M1 and M2 rails, M5 straps every 6 um, M6 straps every 3 um,
+M8 straps every 24 um and three pairs of M9 straps in every 24 um, with the
+block's supply pins on M9. M5 straps also cross every macro and join its M4
+rails. M6 reaches M9 through via stacks under the M9 straps, and no M6 strap
+lies under an M8 strap of the other net, so these stacks cross none. The M8
+straps are 1.6 um wide and the M9 straps 0.624 um, each pair 1.0 um apart. A
+stack's M7 pad is as wide as its M9 strap and M7 may be at most 0.64 um wide,
+which sets the M9 width. Two columns of V6 cuts stand under each M9 strap at
+a pitch of 0.334 um, 46 nm apart, where the technology asks 45 nm.
 
 One third of M7 is reserved for the chip's fabric routing. It is drawn as
 routing blockages over the full die height, 8.1 um wide and 24 um apart, so
-every power via stack lands in the free two thirds. The two M9 pairs stand at
-the ends of each free span, 15.9 um wide. Current from a cell then runs at
-most about 5 um along M6 to a via stack. With one pair in each span the run
-was up to 12 um, and the counter banks in the north band saw the largest
-drop. Signals are routed on M2 to M7, and M1 carries cell pins only.
+every power via stack lands in the free two thirds. The three M9 pairs stand
+5 um apart in each free span, 15.9 um wide, so current from a cell runs at
+most about 5 um along M6 to a via stack. The counter banks in the north band
+draw the largest current, and the M6 pitch of 3 um shares it between twice
+as many straps as a 6 um pitch would. Signals are routed on M2 to M7, and M1
+carries cell pins only.
 
 The specification sets the static drop at 3% of the supply on each rail, with
 2.0 mW for each counter bank and 1.0 mW for each other macro. Cell power

@@ -661,9 +661,10 @@ reservation is drawn as full-height routing blockages on M7 in vertical stripes
 that repeat on the M8 and M9 strap pitch, so the power via stacks land in the
 free two thirds.
 
-The power grid uses M1 and M2 rails, M5 and M6 straps (M5 also over the macros,
-whose supply rails are on M4), and M8 and M9 straps. The block's supply pins
-are on M9. Static IR drop is held to 3% per rail (19 mV at 0.63 V). The block
+The power grid uses M1 and M2 rails, M5 straps every 6 um (also over the
+macros, whose supply rails are on M4), M6 straps every 3 um, M8 straps every
+24 um and three pairs of 0.624 um M9 straps in each 24 um. The block's supply
+pins are on M9. Static IR drop is held to 3% per rail (19 mV at 0.63 V). The block
 is flat, and the whole limit belongs to this level. The analysis takes 2.0 mW
 for each counter bank and 1.0 mW for each other macro, 37 mW of macros in all.
 At most 32% of the cells are SLVT.
@@ -674,22 +675,22 @@ At most 32% of the cells are SLVT.
 11.1 Outline
 ------------
 
-The outline comes from the trial synthesis with the chosen ``TS_POSITIONS``
-and is fixed at RTL freeze. The first synthesis of the full RTL gave 66,907
-cells and 18,057 flops at ``TS_POSITIONS`` = 4. The merge and timestamp unit
-synthesize to the same size at 4, 8 and 16, because the field plan never
-gives a beat more than four positions and synthesis removes the inserters
-above four. The value 4 therefore comes nearest the planned 50,000 cells,
-with every inserter in use. The cell count lies above the plan's estimate
-mainly because stream out holds seven 641-bit entries (Section 3.8) and the
-label scanner and configuration unit hold about 3,000 flops each. The inputs
-of the derivation are given below.
+The outline comes from the synthesis with the chosen ``TS_POSITIONS`` and was
+fixed at RTL freeze. The frozen RTL gives 67,176 cells and 18,169 flops at
+``TS_POSITIONS`` = 4. The merge and timestamp unit synthesize to the same size
+at 4, 8 and 16, because the field plan never gives a beat more than four
+positions and synthesis removes the inserters above four. The value 4
+therefore comes nearest the planned 50,000 cells, with every inserter in use.
+The cell count lies above the plan's estimate mainly because stream out holds
+seven 641-bit entries (Section 3.8) and the label scanner and configuration
+unit hold about 3,000 flops each. The inputs of the derivation are given
+below.
 
 ==========================  ======  ======================  ==========================
 Input                       Symbol  Value                   Source
 ==========================  ======  ======================  ==========================
-Cell area, scan flops       A_c     11,699 um2              first synthesis
-Flops                       F       18,057                  first synthesis
+Cell area, scan flops       A_c     11,762 um2              frozen synthesis
+Flops                       F       18,169                  frozen synthesis
 Macro area                  A_m     10,416 um2              Section 4
 Utilization                 u       0.52                    starting target
 Aspect (height to width)    k       1.6                     target, long sides W and E
@@ -699,13 +700,13 @@ Utilization is cell and macro area over core area at the floorplan, and flops
 count at the size of their scan twin because the swap follows the floorplan.
 The core follows in three steps.
 
-* Core area A = (A_c + A_m) / u = (11,699 + 10,416) / 0.52 = 42,528 um2.
-* Width W = sqrt(A / k) = 163.03 um, cut to whole sites of 0.054 um, 163.026 um.
-* Height H = k x W = 260.84 um, cut to whole rows of 0.270 um, 260.820 um.
+* Core area A = (A_c + A_m) / u = (11,762 + 10,416) / 0.52 = 42,648 um2.
+* Width W = sqrt(A / k) = 163.26 um, cut to whole sites of 0.054 um, 163.242 um.
+* Height H = k x W = 261.19 um, cut to whole rows of 0.270 um, 261.090 um.
 
-With a margin of 1.080 um (four rows) on every side the die is 165.186 um by
-262.980 um, at 52.0% utilization and an aspect of 1.600. This is about 13%
-more core area than the plan's estimate of 153 um by 245 um. The
+With a margin of 1.080 um (four rows) on every side the die is 165.402 um by
+263.250 um (43,542 um2), at 52.0% utilization and an aspect of 1.599. This is
+about 14% more core area than the plan's estimate of 153 um by 245 um. The
 Readfield-OAM Floorplan Sheet gives the unit table and the placed figures.
 
 11.2 Bands and channels
