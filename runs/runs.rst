@@ -22,6 +22,9 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 ``delay_add_split``    detailed place    +32.7     0       +18.3     n/a                n/a   22,869
 ``tlast_known``        detailed place    +18.8     0       +19.0     n/a                n/a   22,865
 ``first_route``        finish (fill)     +99.7     0       +3.6      0 (36 adjusted)    18    23,538
+``signoff_a``          sign-off, no GDS  +21.1     0       +5.9      0 (adjusted)       n/a   23,447
+``signoff_b``          sign-off, GDS     +31.2     0       +1.5      0 (adjusted)       2015  23,178
+``signoff_c``          sign-off, GDS     +41.4     0       +6.0      0 (adjusted)       0     23,230
 =====================  ================  ========  ======  ========  =================  ====  ==========
 
 The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
@@ -35,3 +38,12 @@ routing. Its slack comes from extracted wires with the tree built, and its hold
 is taken at the fast corner. Its DRC count is the router's own check, whose 18
 markers all lie between supply straps on M8 and M9. Its record is
 ``first_route.rst``.
+
+The three ``signoff`` runs take the block through the ECO stage, the GDS and
+the sign-off command, and their record is ``first_signoff.rst``. Their slack
+is the sign-off command's own, setup at SS and hold at FF over all three
+modes, except for ``signoff_a``, whose figures are the flow's because the
+command was stopped before its report. Their DRC count is that of the kit's
+deck in the rules that stock blocks do not break, and their area is the cell
+and macro area that the command reports, fill and taps left out
+(``signoff_a``: the flow's design area).
