@@ -208,6 +208,7 @@ module readfield_oam #(
   logic [2:0]   bist_busy;
   logic [2:0]   bist_status_done;
   logic [2:0]   bist_status_fail;
+  logic [20:0]  bist_fail_map;
 
   // macros
   logic [15:0]        ctr_rd_en;
@@ -498,7 +499,8 @@ module readfield_oam #(
     .bist_cfg_mask  (bist_cfg_mask),
     .bist_busy      (bist_busy),
     .bist_done      (bist_status_done),
-    .bist_fail      (bist_status_fail)
+    .bist_fail      (bist_status_fail),
+    .bist_fail_map  (bist_fail_map)
   );
 
   rfo_probe_gen u_probe_gen (
@@ -594,6 +596,7 @@ module readfield_oam #(
     .bist_busy      (bist_busy),
     .bist_done      (bist_status_done),
     .bist_fail      (bist_status_fail),
+    .bist_fail_map  (bist_fail_map),
     .bist_done_pin  (bist_done),
     .bist_fail_pin  (bist_fail),
     .ctr_rd_en      (ctr_rd_en),

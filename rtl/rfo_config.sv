@@ -48,7 +48,8 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
   output logic [2:0]   bist_cfg_mask,
   input  logic [2:0]   bist_busy,
   input  logic [2:0]   bist_done,
-  input  logic [2:0]   bist_fail
+  input  logic [2:0]   bist_fail,
+  input  logic [20:0]  bist_fail_map
 );
 
   import rfo_pkg::*;
@@ -158,7 +159,7 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
       SPACE_REGISTERS: begin
         target    = TARGET_REGISTER;
         supported = is_read || (is_write && register_writable);
-        index_ok  = index <= 24'(REG_PROBES_SENT);
+        index_ok  = index <= 24'(REG_BIST_FAIL_MAP);
       end
       SPACE_COUNTERS: begin
         target      = TARGET_COUNTER;
@@ -232,7 +233,8 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
       3'd2:    register_value = bist_status;
       3'd3:    register_value = {delay_drops, counter_drops};
       3'd4:    register_value = {32'b0, now};
-      default: register_value = {32'b0, probes_sent};
+      3'd5:    register_value = {32'b0, probes_sent};
+      default: register_value = {43'b0, bist_fail_map};
     endcase
   end
 

@@ -17,6 +17,7 @@ module rfo_march_ctrl #(
   output logic                         busy,
   output logic                         done,
   output logic                         fail,
+  output logic [MACROS-1:0]            fail_map,
   output logic [MACROS-1:0]            read_enable,
   output logic [$clog2(WORDS)-1:0]     read_address,
   output logic [MACROS-1:0]            write_enable,
@@ -208,15 +209,17 @@ module rfo_march_ctrl #(
     end
   end
 
-  // Sticky fail, cleared by a start
+  // Sticky fail per macro, cleared by a start
   always_ff @(posedge clk) begin
     if (rst) begin
-      fail <= 1'b0;
+      fail_map <= '0;
     end else if (start & ~busy) begin
-      fail <= 1'b0;
-    end else if (|mismatch) begin
-      fail <= 1'b1;
+      fail_map <= '0;
+    end else begin
+      fail_map <= fail_map | mismatch;
     end
   end
+
+  assign fail = |fail_map;
 
 endmodule

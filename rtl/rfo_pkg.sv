@@ -85,12 +85,13 @@ package rfo_pkg;
   localparam logic [7:0] SPACE_TEMPLATES = 8'h05;
 
   // Registers
-  localparam logic [23:0] REG_ID          = 24'd0;
-  localparam logic [23:0] REG_CONTROL     = 24'd1;
-  localparam logic [23:0] REG_BIST_STATUS = 24'd2;
-  localparam logic [23:0] REG_DROPPED     = 24'd3;
-  localparam logic [23:0] REG_NOW         = 24'd4;
-  localparam logic [23:0] REG_PROBES_SENT = 24'd5;
+  localparam logic [23:0] REG_ID            = 24'd0;
+  localparam logic [23:0] REG_CONTROL       = 24'd1;
+  localparam logic [23:0] REG_BIST_STATUS   = 24'd2;
+  localparam logic [23:0] REG_DROPPED       = 24'd3;
+  localparam logic [23:0] REG_NOW           = 24'd4;
+  localparam logic [23:0] REG_PROBES_SENT   = 24'd5;
+  localparam logic [23:0] REG_BIST_FAIL_MAP = 24'd6;
 
   localparam logic [47:0] ID_PREFIX = 48'h5246_4F41_0000;
 
