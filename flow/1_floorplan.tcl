@@ -54,6 +54,11 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_width  [expr {floor(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {floor($core_width * $aspect / $row_height) * $row_height}]
 set margin      [expr {4 * $row_height}]
+puts [format "floorplan: derived core %.3f x %.3f um" $core_width $core_height]
+
+# The outline was fixed at RTL freeze, from the synthesis of the frozen RTL, so
+# later RTL keeps it and the derivation above is only reported.
+lassign $frozen_core core_width core_height
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 

@@ -53,6 +53,7 @@ set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQ* *DFFASRHQN* *DHL* *
 
 set site           asap7sc7p5t
 set utilization    0.52
+set frozen_core    {163.242 261.090}
 set aspect         1.6
 set row_height     0.270
 set site_width     0.054
