@@ -162,6 +162,62 @@ foreach inst [$block getInsts] {
 result [expr {$crowded == 0}] "$crowded cells inside the $macro_halo um macro halos"
 
 # ------------------------------------------------------------------------------
+# BIST controllers
+# ------------------------------------------------------------------------------
+
+# Each March C- controller stands beside its macro group. Every cell of a
+# controller lies within three pin channels (30 um, Manhattan) of a signal pin
+# of its own group, and 10 um from the nearest such pin on average, so no
+# controller reaches its macros across the middle band.
+set bist_reach    30.0
+set bist_distance 10.0
+set bist_groups {
+    u_bist_counters {u_counter_bank_*}
+    u_bist_sessions {u_session_* u_template_*}
+    u_bist_results  {u_result}
+}
+
+proc centre {box} {
+    list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+}
+
+foreach {controller group} $bist_groups {
+    set pins {}
+    foreach inst $macros {
+        set name [plain [$inst getName]]
+        if {![llength [lmap pattern $group { if {[string match u_memories/$pattern/u_macro $name]} { set name } else continue }]]} continue
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
+            lappend pins [centre [$term getBBox]]
+        }
+    }
+
+    set cells 0
+    set total 0.0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        if {![string match u_memories/$controller/* [plain [$inst getName]]]} continue
+        lassign [centre [$inst getBBox]] x y
+        set nearest 1e9
+        foreach pin $pins {
+            set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        incr cells
+        set total [expr {$total + $nearest}]
+        if {$nearest > $farthest} { set farthest $nearest }
+    }
+    if {!$cells || ![llength $pins]} {
+        result 0 "$controller: $cells cells and [llength $pins] macro pins found"
+        continue
+    }
+    set mean [expr {$total / $cells}]
+    result [expr {$farthest <= $bist_reach && $mean <= $bist_distance}] \
+        [format "%s: %d cells, %.1f um from the pins of %s on average, %.1f um at most" \
+             $controller $cells $mean [join $group {, }] $farthest]
+}
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
