@@ -204,7 +204,7 @@ ci: tools-check
 	echo "ci: all steps passed"
 
 picture: $(FLOW)/13_eco.odb
-	PICTURE_STAGE=13_eco python3 flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(FLOW)/13_eco.def $(FLOW)
 
 # ------------------------------------------------------------------------------
 # GDS and hand-off views

@@ -88,6 +88,19 @@ for the session pair, 1,042 for the template pair), which gives channels of
 7.8, 8.1 and 30.5 um. Macros stand flush with a core edge or at least 14 um
 from it, and a 1 um halo around each macro has no rows.
 
+The routed block of run ``signoff_c`` is shown in the figure below, with the
+standard cells colored by unit (``make picture``). The stream runs from
+``u_stream_in`` at the west edge through ``u_label_scan``, ``u_merge`` and
+``u_timestamp_unit`` to ``u_stream_out`` at the east edge, and the collars
+stand beside their macros.
+
+.. figure:: layout_units.png
+   :width: 100%
+
+   Units of run ``signoff_c``, with the 21 macros outlined and the seven M7
+   reservation stripes hatched. Cells of no unit are gray, and fill and taps
+   are left out.
+
 3 Pins
 ======
 
