@@ -280,5 +280,81 @@ signoff: gds views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off command and own checks passed"
 
+# ------------------------------------------------------------------------------
+# Hand-off set
+# ------------------------------------------------------------------------------
+
+HANDOFF         := build/handoff
+HANDOFF_THREADS ?= 4
+
+.PHONY: handoff handoff-check test-handoff-check
+
+# The shift and BIST modes get models of their own, because their port timing
+# differs from func at both corners (checks/model_modes.py). In shift, the scan
+# inputs gain setup and hold checks, and the stream, time-of-day, reset and
+# ready inputs lose theirs to case analysis. In BIST, bist_start gains its
+# checks, which func removes by holding it low.
+TEST_MODES    := shift bist
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
+                 $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+                 $(foreach mode,$(TEST_MODES),$(DESIGN)_$(mode)_slow.lib $(DESIGN)_$(mode)_fast.lib) \
+                 $(foreach mode,func $(TEST_MODES),$(DESIGN).$(mode).sdc) \
+                 $(DESIGN)_pins.csv $(DESIGN).scandef
+
+# The test modes' views are kept, though only the copies are asked for.
+.SECONDARY: $(foreach mode,$(TEST_MODES),$(addprefix $(VIEWS)/$(DESIGN),_$(mode)_slow.lib _$(mode)_fast.lib .$(mode).sdc))
+
+# A test mode's sessions read the functional SPEF and write beside the views.
+$(VIEWS)/$(DESIGN)_%_slow.lib $(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN).spef flow/14_views.tcl $(FLOW_COMMON) $(SDC)
+	@mkdir -p $(FLOW)/logs
+	VIEW_MODE=$* VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) FLOW_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/14_views.tcl \
+	    > $(FLOW)/logs/views_$*_slow.log 2>&1 || (tail -20 $(FLOW)/logs/views_$*_slow.log; exit 1)
+	@grep '^model:' $(FLOW)/logs/views_$*_slow.log
+
+$(VIEWS)/$(DESIGN)_%_fast.lib: $(VIEWS)/$(DESIGN).spef flow/14_views.tcl $(FLOW_COMMON) $(SDC)
+	@mkdir -p $(FLOW)/logs
+	VIEW_MODE=$* VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) FLOW_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/14_views.tcl \
+	    > $(FLOW)/logs/views_$*_fast.log 2>&1 || (tail -20 $(FLOW)/logs/views_$*_fast.log; exit 1)
+	@grep '^model:' $(FLOW)/logs/views_$*_fast.log
+
+$(HANDOFF)/$(DESIGN)_pins.csv $(HANDOFF)/$(DESIGN).scandef &: $(FLOW)/13_eco.odb flow/15_handoff.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF) $(FLOW)/logs
+	HANDOFF_DIR=$(HANDOFF) FLOW_RESULTS=$(FLOW) $(LAYOUT) flow/15_handoff.tcl > $(FLOW)/logs/handoff.log 2>&1 \
+	    || (tail -20 $(FLOW)/logs/handoff.log; exit 1)
+	@grep '^handoff:' $(FLOW)/logs/handoff.log
+
+$(HANDOFF)/$(DESIGN).gds: $(FLOW)/13_eco.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).func.sdc: $(VIEWS)/$(DESIGN).sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/%: $(VIEWS)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+handoff-check: $(HANDOFF)/$(DESIGN).lef $(FLOW)/13_eco.odb
+	CHECK_LEF=$(HANDOFF)/$(DESIGN).lef CHECK_DEF=$(FLOW)/13_eco.def $(LAYOUT) flow/check_handoff.tcl
+
+test-handoff-check: $(addprefix $(HANDOFF)/,$(DESIGN).lef $(DESIGN)_slow.lib) $(FLOW)/13_eco.odb
+	LAYOUT="$(LAYOUT)" checks/test_handoff_check.sh $(HANDOFF) $(FLOW)/13_eco.def
+
+# The manifest is written only once every file of the set holds data and the
+# checks have passed.
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) handoff-check
+	$(PYTHON_EXE) checks/model_modes.py $(HANDOFF)/$(DESIGN)_slow.lib $(foreach mode,$(TEST_MODES),$(mode)=$(HANDOFF)/$(DESIGN)_$(mode)_slow.lib)
+	$(PYTHON_EXE) checks/model_modes.py $(HANDOFF)/$(DESIGN)_fast.lib $(foreach mode,$(TEST_MODES),$(mode)=$(HANDOFF)/$(DESIGN)_$(mode)_fast.lib)
+	@rm -f $(HANDOFF)/manifest.txt
+	@cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
+	    test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	@cd $(HANDOFF) && { printf '%-28s %12s  %s\n' file bytes sha256; \
+	    for file in $(HANDOFF_FILES); do \
+	        printf '%-28s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	    done; } > manifest.txt
+	@cat $(HANDOFF)/manifest.txt
+
 clean:
 	rm -rf build/synth build/flow build/stamps build/signoff build/bench build/equiv build/scan_shift build/scan_shift_final build/xcheck build/views

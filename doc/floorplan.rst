@@ -159,3 +159,52 @@ chain climbs the west half of its strip and returns down the east half, so it
 starts and ends near the scan ports on the south edge. A chain never ends on a
 flop that is fed from an input port. Each scan output is driven by a buffer of
 its own. The chains hold 1,135 or 1,136 flops.
+
+6 Hand-off set
+==============
+
+``make handoff`` collects the views of the final layout in ``build/handoff``,
+checks the abstract against the final DEF and then writes ``manifest.txt``,
+which gives the size in bytes and the SHA-256 of every file. The target fails
+when a file is missing or empty. The files are listed in the table below.
+
+=================================  ==================================================
+File                               Contents
+=================================  ==================================================
+``readfield_oam.gds``              final layout merged with the cell layouts
+``readfield_oam.lef``              abstract, with every metal obstructed except the
+                                   M7 reservation stripes
+``readfield_oam.v``                netlist with scan chains and BIST collars, fill
+                                   removed
+``readfield_oam.spef``             parasitics of the final layout
+``readfield_oam_slow.lib``         timing model of the functional mode at SS
+``readfield_oam_fast.lib``         timing model of the functional mode at FF
+``readfield_oam_shift_slow.lib``   timing model of the shift mode at SS
+``readfield_oam_shift_fast.lib``   timing model of the shift mode at FF
+``readfield_oam_bist_slow.lib``    timing model of the BIST mode at SS
+``readfield_oam_bist_fast.lib``    timing model of the BIST mode at FF
+``readfield_oam.func.sdc``         constraints of the functional mode, as the timer
+                                   applies them to the final netlist, without
+                                   driving cells
+``readfield_oam.shift.sdc``        constraints of the shift mode, written alike
+``readfield_oam.bist.sdc``         constraints of the BIST mode, written alike
+``readfield_oam_pins.csv``         every signal port with its edge, place along the
+                                   edge, layer and centre in um
+``readfield_oam.scandef``          the 16 chains in shift order from ``scan_in`` to
+                                   ``scan_out``
+=================================  ==================================================
+
+The abstract is written with each occupied layer obstructed over the whole
+block, and the seven M7 stripes are then cut out of the M7 obstruction, which
+leaves them open to the chip's fabric. The hand-off check fails when an M7 obstruction
+overlaps a stripe, when the M7 obstruction and the stripes leave part of the
+die uncovered, or when a pin of the abstract differs from the DEF in name,
+direction, use, layer or shape.
+
+Each model is written in a session of one mode and one corner. The shift and
+BIST modes have models of their own because their port timing differs from
+that of the functional mode. In shift mode the scan inputs have setup and hold
+checks, and the stream, time-of-day, reset and ready inputs have none. In BIST
+mode ``bist_start`` has its checks. Every SDFH inverts, so a chain of 1,135
+flops returns its data inverted at ``scan_out``, which the SCANDEF file notes
+for each chain.

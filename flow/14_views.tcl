@@ -5,8 +5,11 @@
 # A session holds one corner, named by VIEW_CORNER, because with both loaded
 # the fast model takes its minimum period from the slow corner. The slow
 # session extracts and writes the views without corner, and the fast one reads
-# its SPEF. VIEW_STAGE, FLOW_RESULTS, FLOW_THREADS and VIEWS_DIR replace the
-# stage read, its folder, the thread count and the folder of the views.
+# its SPEF. VIEW_MODE names the mode of the constraints (func by default). A
+# session of the shift or BIST mode writes only the model and, at the slow
+# corner, the SDC of its mode, and reads the SPEF of the functional one.
+# VIEW_STAGE, FLOW_RESULTS, FLOW_THREADS and VIEWS_DIR replace the stage read,
+# its folder, the thread count and the folder of the views.
 
 set ::clock_tree_built 1
 
@@ -19,9 +22,14 @@ if {![dict exists $corner_liberty $corner]} {
 set liberty_files [dict get $corner_liberty $corner]
 set stage 13_eco
 set views build/views
-foreach {name variable} {VIEW_STAGE stage FLOW_RESULTS results FLOW_THREADS thread_count VIEWS_DIR views} {
+set mode func
+foreach {name variable} {VIEW_MODE mode VIEW_STAGE stage FLOW_RESULTS results FLOW_THREADS thread_count VIEWS_DIR views} {
     if {[info exists ::env($name)]} { set $variable $::env($name) }
 }
+if {![dict exists $mode_sdc_files $mode]} {
+    error "views: no mode $mode, only [dict keys $mode_sdc_files]"
+}
+set sdc_file [dict get $mode_sdc_files $mode]
 file mkdir $views
 
 # The ports get no driving cell, because the parent's drivers enter the model
@@ -38,11 +46,9 @@ rename constraint_driving_cell set_driving_cell
 # ------------------------------------------------------------------------------
 
 set spef $views/$design.spef
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
     set fill_masters {}
     foreach library [[ord::get_db] getLibs] {
@@ -51,13 +57,91 @@ if {$corner eq "slow"} {
         }
     }
     write_verilog -remove_cells $fill_masters $views/$design.v
+}
 
-    write_sdc $views/$design.sdc
-    set file [open $views/$design.sdc]
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+
+# The abstract obstructs every occupied layer over the whole block, which would
+# close the M7 reservation to the chip's fabric too. The full-height M7 routing
+# blockages are therefore cut out of the M7 obstruction after it is written. The
+# rest of M7 stays one solid obstruction rather than the routed wires' outline,
+# so the parent router keeps clear of the block's M7 wires and via pads without
+# the abstract listing each of them.
+if {$corner eq "slow" && $mode eq "func"} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set stripes {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne "M7"} continue
+        if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
+        lappend stripes [list [$box xMin] [$box xMax]]
+    }
+    if {![llength $stripes]} {
+        error "views: $stage has no full-height M7 blockage"
+    }
+
+    set lef $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set file [open $lef]
+    set lines [split [read $file] \n]
+    close $file
+
+    set units [$block getDbUnitsPerMicron]
+    proc lef_microns {value units} {
+        string trimright [string trimright [format %.4f [expr {double($value) / $units}]] 0] .
+    }
+    set obstruction 0
+    set layer ""
+    set written {}
+    set kept 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set obstruction 1 }
+        if {[regexp {^\s*END\s*$} $line]} { set obstruction 0 }
+        regexp {^\s*LAYER (\S+) ;} $line -> layer
+        if {!$obstruction || $layer ne "M7" ||
+            ![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent left bottom right top]} {
+            lappend written $line
+            continue
+        }
+        set pieces [list [list [expr {round($left * $units)}] [expr {round($right * $units)}]]]
+        foreach stripe $stripes {
+            lassign $stripe from to
+            set remaining {}
+            foreach piece $pieces {
+                lassign $piece low high
+                if {$low < $from} { lappend remaining [list $low [expr {min($high, $from)}]] }
+                if {$high > $to}  { lappend remaining [list [expr {max($low, $to)}] $high] }
+            }
+            set pieces $remaining
+        }
+        foreach piece $pieces {
+            lassign $piece low high
+            lappend written [format "%sRECT  %s %s %s %s ;" $indent \
+                                 [lef_microns $low $units] $bottom [lef_microns $high $units] $top]
+            incr kept
+        }
+    }
+    set file [open $lef w]
+    puts -nonewline $file [join $written \n]
+    close $file
+    puts "views: [llength $stripes] M7 stripes cut out of the abstract, $kept M7 obstruction rectangles left"
+}
+
+# ------------------------------------------------------------------------------
+# Constraints of the mode
+# ------------------------------------------------------------------------------
+
+if {$corner eq "slow"} {
+    set sdc [expr {$mode eq "func" ? "$views/$design.sdc" : "$views/$design.$mode.sdc"}]
+    write_sdc $sdc
+    set file [open $sdc]
     set text [read $file]
     close $file
     if {[string first set_driving_cell $text] >= 0} {
-        error "views: $views/$design.sdc holds a driving cell"
+        error "views: $sdc holds a driving cell"
     }
 }
 read_spef $spef
@@ -70,8 +154,9 @@ read_spef $spef
 # in its checks, so it is written without derates throughout. The parent's
 # derates then cover the block like any other cell.
 unset_timing_derate
-set model $views/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $model
+set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set model $views/$library.lib
+write_timing_model -library_name $library -cell_name $design $model
 
 # ------------------------------------------------------------------------------
 # Model against the timer
@@ -122,8 +207,8 @@ foreach delay {max min} {
         set timer [get_property [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay] 0] arrival]
         set table [model_delay $text $port $edge $delay $load]
         set ok    [expr {abs($table - $timer) <= 0.005 * $timer}]
-        puts [format "model: %-4s %s %-3s %-4s %4.1f fF  timer %7.2f ps  model %7.2f ps  %s" \
-                  $corner $port $delay $edge $load $timer $table [expr {$ok ? "agree" : "DIFFER"}]]
+        puts [format "model: %-5s %-4s %s %-3s %-4s %4.1f fF  timer %7.2f ps  model %7.2f ps  %s" \
+                  $mode $corner $port $delay $edge $load $timer $table [expr {$ok ? "agree" : "DIFFER"}]]
         if {!$ok} { incr faults }
     }
 }
