@@ -297,7 +297,9 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
   logic [2:0]  bist_mask;
 
   assign answer_room    = answer_count < 2'(ANSWER_DEPTH);
-  assign start          = run_state == RUN_IDLE && command_count != 3'd0 && answer_room;
+  // A BIST start reaches the controllers' busy flags one cycle after
+  // bist_cfg_start, so the next command waits for that cycle to see them.
+  assign start          = run_state == RUN_IDLE && command_count != 3'd0 && answer_room && !bist_cfg_start;
   assign start_memory   = start && status == STATUS_OK && (target == TARGET_COUNTER || target == TARGET_RESULT || target == TARGET_SESSION);
   assign register_write = start && status == STATUS_OK && target == TARGET_REGISTER && is_write;
   assign bist_mask      = head.data[2:0] == 3'b000 ? 3'b111 : head.data[2:0];
