@@ -58,7 +58,7 @@
       "+test=probes",
       "+test=backpressure +seed=2",
       "+test=counters +seed=2",
-      "+test=faults +sram_fault=result"
+      "+test=faults +sram_fault=u_counter_bank_5,u_session_1,u_template_1,u_result"
     ]
   },
   "spec": "doc/spec.rst",

@@ -129,16 +129,16 @@ Each packet is classified from its first beat. Let *L* be ``label_offset``.
 
 All bytes read by these rules lie in bytes *L* to *L* + 39 of the first beat.
 
-==============  ============  ===============  =====================================
-Channel type    Class         Minimum length   Fields after *m* (packet offsets)
-==============  ============  ===============  =====================================
-0x000A          loss          *m* + 52         session *m*+8, C1 *m*+20, C2 *m*+28
-0x000C          delay         *m* + 44         session *m*+8, TS1 *m*+12, TS2 *m*+20,
-                                               TS3 *m*+28, TS4 *m*+36
-0x000D          combined      *m* + 76         as delay, then C1 *m*+44, C2 *m*+52
-0x7FF8          configuration *m* + 48         command (Section 6)
-any other       data          none
-==============  ============  ===============  =====================================
+==============  =============  ===============  =====================================
+Channel type    Class          Minimum length   Fields after *m* (packet offsets)
+==============  =============  ===============  =====================================
+0x000A          loss           *m* + 52         session *m*+8, C1 *m*+20, C2 *m*+28
+0x000C          delay          *m* + 44         session *m*+8, TS1 *m*+12, TS2 *m*+20,
+                                                TS3 *m*+28, TS4 *m*+36
+0x000D          combined       *m* + 76         as delay, then C1 *m*+44, C2 *m*+52
+0x7FF8          configuration  *m* + 48         command (Section 6)
+any other       data           none
+==============  =============  ===============  =====================================
 
 Timestamps are 64-bit PTP values (seconds in the upper 32 bits, nanoseconds in
 the lower 32). Session fields are 32 bits, of which the block uses the low 8
@@ -346,6 +346,7 @@ Index   Name           Type  Description
                              63:32 delay responses dropped; a write sets it
 4       NOW            RO    Cycle count since reset, 32 bits
 5       PROBES_SENT    RW    Probes sent since reset, 32 bits; a write sets it
+6       BIST_FAIL_MAP  RO    One fail bit per macro, bits 20:0 (Section 10)
 ======  =============  ====  =====================================================
 
 6.5 Answer packet
@@ -376,17 +377,36 @@ Bytes           Field       Value
 Commands are queued (depth 4) and run in arrival order, one at a time. The
 block never drops a command: after any ``tlast`` it holds ``s_axis_tready``
 low while the queue could not take every packet that is already inside. A
-command runs only when its answer has a place in the answer queue.
+command runs only when its answer has a place in the answer queue (depth 2).
 
 A counter command (READ, WRITE or READ_CLEAR of a counter) takes the place of
-one input beat, so it is ordered with the packet stream. It sees every packet
-accepted before the command packet. It may also see packets accepted after
-the command packet, in their order of acceptance, up to the cycle in which
-its slot is taken. With the command and answer queues empty and
-``m_axis_tready`` high, those are at most the packets whose first beat was
-accepted in the 8 cycles after the command packet's last beat. A counted
-packet is never lost nor counted twice across a READ_CLEAR: it appears
-either in the value returned or in the word left behind.
+one input beat, its slot, so it is ordered with the packet stream. The slot
+is taken in a cycle that follows a cycle in which no beat was accepted. The
+command sees exactly the packets whose first beat was accepted before the
+cycle of its slot, and every packet accepted in that cycle or later sees the
+command, for example in the C2 field of a loss query. A counted packet is
+never lost nor counted twice across a READ_CLEAR: it appears either in the
+value returned or in the word left behind.
+
+The cycle of the slot is given by the two rules below, in which cycle *a* is
+the cycle in which the command packet's ``tlast`` is accepted.
+
+1. The command starts in cycle *a* + 6, or later while the command ahead of
+   it still runs. A command that accesses no memory (a register access, or
+   any command answered with a status other than OK) lets the next one start
+   in the cycle after its own start, an accepted BIST_START two cycles after
+   its own start, and a counter command 5 cycles after its slot. The other commands run for a time that the ports
+   do not show.
+2. The slot is taken in the first cycle after the start that follows a cycle
+   in which no beat was accepted. With input offered every cycle, the block
+   makes such a cycle by holding ``s_axis_tready`` low for one cycle.
+
+The rules hold while ``m_axis_tready`` is high from cycle *a* - 1 up to the
+slot, no probe is sent, and fewer than two answers of earlier commands are
+still to leave on ``m_axis`` when the command starts. Otherwise the start or
+the slot can come later. With the command and answer queues empty and
+``m_axis_tready`` high, the command still sees no packet whose first beat was
+accepted more than 8 cycles after the command packet's last beat.
 
 7 Requests that meet
 ====================
@@ -397,8 +417,13 @@ or resource.
 =================================================  ==============================================
 Requests                                           Outcome
 =================================================  ==============================================
-Counter update and READ, WRITE or READ_CLEAR of    Ordered by the slot order of 6.6; every update
-the same word                                      lands exactly once
+Counter update and READ, WRITE or READ_CLEAR of    The command sees exactly the packets accepted
+the same word                                      before its slot (6.6); every update lands
+                                                   exactly once
+Two counter commands on one word                   Each acts at its own slot, in arrival order,
+                                                   so the second sees the first
+Loss or combined query and READ_CLEAR or WRITE of  C2 includes the command if its slot is not
+its word                                           later than the cycle of the query's first beat
 Two updates of one counter word in any cycles      Both land (bypass and write history)
 WRITE of a session word while the walk reads it    The walk uses the old or the new word whole.
                                                    The walk's write-back of next_due never
@@ -456,11 +481,16 @@ stays high. To make room the block holds ``s_axis_tready`` low after a
 =======
 
 ``rst_n`` is synchronous and active low. It is registered twice at the pin.
-While the block is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
-``s_axis_tready`` rises within 4 cycles after ``rst_n`` is sampled high.
+Let cycle *r* be the first cycle in which ``rst_n`` is sampled low, and cycle
+*n* the first in which it is sampled high again. ``s_axis_tready`` and
+``m_axis_tvalid`` are low from cycle *r* + 2 to cycle *n* + 2, and
+``s_axis_tready`` is high in cycle *n* + 3. This holds for a reset of one
+cycle (*n* = *r* + 1) as for a longer one, so a beat offered as the reset
+ends is accepted in cycle *n* + 3.
 
 A reset clears all control state: the pipeline, the queues, CONTROL,
-BIST_STATUS, DROPPED, NOW and PROBES_SENT. Memory contents are kept.
+BIST_STATUS, BIST_FAIL_MAP, DROPPED, NOW and PROBES_SENT. Memory contents are
+kept.
 
 After reset the input discards beats (accepting them) until it sees a beat
 with the first bit set, so a reset of the block alone never joins parts of
@@ -482,6 +512,22 @@ shows each controller's busy, done and fail bits, and the done and fail bits
 of the controllers in a run are cleared when it starts. ``bist_done`` is high
 when every controller of the last run has finished, and ``bist_fail`` when any
 of them found a fault. All three controllers finish within 20,000 cycles.
+
+BIST_FAIL_MAP names the failing macro. Each bit is set when a read of its
+macro returns data other than that written, and stays set until a run of its
+controller starts, which clears the bits of that controller's macros. A
+controller's fail bit in BIST_STATUS is the OR of its bits in the map, so
+``bist_fail`` is the OR of the map bits of the controllers in the last run.
+The bits are assigned as follows.
+
+======  ===============  =============================================  ==========
+Bits    Macros           Instances                                      Controller
+======  ===============  =============================================  ==========
+15:0    Counter banks    ``u_counter_bank_0`` to ``u_counter_bank_15``  0
+16, 17  Session state    ``u_session_0``, ``u_session_1``               1
+18, 19  Header template  ``u_template_0``, ``u_template_1``             1
+20      Result store     ``u_result``                                   2
+======  ===============  =============================================  ==========
 
 11 Test mode
 ============
