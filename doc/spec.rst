@@ -25,11 +25,13 @@ are given in the Readfield-OAM Interface Datasheet. This document describes how
 the block is built.
 
 The level and top module is ``readfield_oam``, built flat in ASAP7 for 1.125
-GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C). It holds about 50,000
-cells and 21 SRAM macros, with memory BIST and full scan. The parameter
-``TS_POSITIONS`` (accepted 4 to 16) sets the number of field inserters. It
-is set to 4, the value that comes nearest the planned size (Section 11.1), and
-is readable in the ID register.
+GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C), with 21 SRAM macros,
+memory BIST and full scan. It was planned at about 50,000 cells and
+synthesizes to 66,812 standard cells (macros not counted), a third more,
+because stream out and the label scanner hold more state than the plan
+counted (Section 11.1). The parameter ``TS_POSITIONS`` (accepted 4 to 16) sets
+the number of field inserters. It is set to 4, the value that comes nearest
+the planned size, and is readable in the ID register.
 
 2 Pipeline
 ==========
@@ -646,10 +648,9 @@ North  0
 =====  =====  =====================================================================
 
 On the west and east edges, byte lane *n* (data byte *n*, ``tkeep`` bit *n* and
-``tuser`` bit *n*) stands at the same height on both sides, lane 0 at the north
-end. The sideband bits that index the counters (``tuser`` 10:0) then enter
-nearest the counter band. Each lane has about 1.4 um, which is about one pin
-every 0.28 um on each of M4 and M6.
+``tuser`` bit *n*) stands at the same height on both sides, lane 0 at the south
+end. Each lane has about 1.4 um, which is about one pin every 0.28 um on each
+of M4 and M6.
 
 10.3 Routing layers and power grid
 ----------------------------------
@@ -664,9 +665,12 @@ free two thirds.
 The power grid uses M1 and M2 rails, M5 straps every 6 um (also over the
 macros, whose supply rails are on M4), M6 straps every 3 um, M8 straps every
 24 um and three pairs of 0.624 um M9 straps in each 24 um. The block's supply
-pins are on M9. Static IR drop is held to 3% per rail (19 mV at 0.63 V). The block
-is flat, and the whole limit belongs to this level. The analysis takes 2.0 mW
-for each counter bank and 1.0 mW for each other macro, 37 mW of macros in all.
+pins are on M9. Static IR drop is held to 3% of the supply per rail. The block
+is flat, but the chip's grid and bumps above its M9 pins add their own drop,
+so the block's drop from its pins down to the cells is kept well below the
+limit and the rest of it is left to the chip's levels (Readfield-OAM
+Integration Notes). The analysis takes 2.0 mW for each counter bank and
+1.0 mW for each other macro, 37 mW of macros in all.
 At most 32% of the cells are SLVT.
 
 11 Outline and margins
@@ -676,8 +680,9 @@ At most 32% of the cells are SLVT.
 ------------
 
 The outline comes from the synthesis with the chosen ``TS_POSITIONS`` and was
-fixed at RTL freeze. The frozen RTL gives 67,176 cells and 18,169 flops at
-``TS_POSITIONS`` = 4. The merge and timestamp unit synthesize to the same size
+fixed at RTL freeze. The frozen RTL gave 67,155 standard cells and 18,169
+flops at ``TS_POSITIONS`` = 4. Cell counts here and in the sign-off records
+are standard cells of the synthesized netlist, without the 21 macros. The merge and timestamp unit synthesize to the same size
 at 4, 8 and 16, because the field plan never gives a beat more than four
 positions and synthesis removes the inserters above four. The value 4
 therefore comes nearest the planned 50,000 cells, with every inserter in use.
@@ -708,6 +713,15 @@ With a margin of 1.080 um (four rows) on every side the die is 165.402 um by
 263.250 um (43,542 um2), at 52.0% utilization and an aspect of 1.599. This is
 about 14% more core area than the plan's estimate of 153 um by 245 um. The
 Readfield-OAM Floorplan Sheet gives the unit table and the placed figures.
+
+Two RTL changes followed the freeze. A per-macro BIST fail map (Readfield-OAM
+Interface Datasheet, Section 10) was added, because one fail bit per
+controller could not name the failing macro, and the configuration unit now
+holds the command behind an accepted BIST_START for one cycle, because the
+bench found that command seeing the controllers' state from before the start.
+The RTL then gives 66,812 standard cells and 18,187 flops.
+The floorplan keeps the frozen outline and reports the outline that the new
+synthesis would give (163.296 um by 261.090 um), one site column wider.
 
 11.2 Bands and channels
 -----------------------
