@@ -145,6 +145,15 @@ equiv: $(FLOW)/8_detail_place.odb
 	    || (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
 	$(call prove,$(EQUIV_DIR),$(RTL),$(LIBERTY),scan_out,build/synth/stages)
 
+# Survivor 99 of the mutant check, the block with the mutated configuration
+# unit against the RTL. Only a proof passes.
+MUTANT_99_DIR ?= $(shell readlink -f build)/mutant_99
+
+.PHONY: prove-mutant-99
+
+prove-mutant-99:
+	tools/prove_mutant_99.sh $(MUTANT_99_DIR) "$(LIBERTY)" $(RTL)
+
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # The RTL instantiates kit cells (clock gate, collar mux), which come from the
