@@ -192,6 +192,25 @@ test-xcheck:
 	XCHECK="$(XCHECK)" checks/test_xcheck.sh build/xcheck
 
 # ------------------------------------------------------------------------------
+# BIST fail map, one stuck macro at a time
+# ------------------------------------------------------------------------------
+
+.PHONY: bist-faults test-bist-faults
+
+BIST_FAULTS_DIR ?= build/bist_faults
+BIST_SOURCES    := $(RTL) $(wildcard rtl/models/*.v) $(BENCH)
+
+# The plusargs and the log of each run are left as the shell variables PLUSARGS
+# and LOG, which the script sets before it runs the command.
+BIST_BENCH := $(call simulate,$(BIST_SOURCES),$(CELL_MODELS),$(DESIGN)_tb,$$PLUSARGS,$$LOG)
+
+bist-faults: $(BIST_SOURCES)
+	SIMULATE='$(BIST_BENCH)' checks/bist_faults.sh $(BIST_FAULTS_DIR)
+
+test-bist-faults: $(BIST_SOURCES)
+	SIMULATE='$(BIST_BENCH)' checks/test_bist_faults.sh $(BIST_FAULTS_DIR)_bad
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
