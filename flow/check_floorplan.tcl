@@ -165,11 +165,10 @@ result [expr {$crowded == 0}] "$crowded cells inside the $macro_halo um macro ha
 # BIST controllers
 # ------------------------------------------------------------------------------
 
-# Each March C- controller stands beside its macro group. Every cell of a
-# controller lies within three pin channels (30 um, Manhattan) of a signal pin
-# of its own group, and 10 um from the nearest such pin on average, so no
+# Each March C- controller stands beside its macro group: every cell of it lies
+# within one pin channel above or below the rows of its macros, and its cells
+# lie 10 um from the nearest signal pin of the group on average, so no
 # controller reaches its macros across the middle band.
-set bist_reach    30.0
 set bist_distance 10.0
 set bist_groups {
     u_bist_counters {u_counter_bank_*}
@@ -183,21 +182,30 @@ proc centre {box} {
 
 foreach {controller group} $bist_groups {
     set pins {}
+    set low  1e9
+    set high -1e9
     foreach inst $macros {
         set name [plain [$inst getName]]
         if {![llength [lmap pattern $group { if {[string match u_memories/$pattern/u_macro $name]} { set name } else continue }]]} continue
+        lassign [box_um [$inst getBBox]] left bottom right top
+        set low  [expr {min($low, $bottom - $pin_channel)}]
+        set high [expr {max($high, $top + $pin_channel)}]
         foreach term [$inst getITerms] {
             if {[[$term getMTerm] getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
             lappend pins [centre [$term getBBox]]
         }
     }
 
+    set low  [expr {max($low, $core_bottom)}]
+    set high [expr {min($high, $core_top)}]
     set cells 0
+    set outside 0
     set total 0.0
     set farthest 0.0
     foreach inst [$block getInsts] {
         if {![string match u_memories/$controller/* [plain [$inst getName]]]} continue
         lassign [centre [$inst getBBox]] x y
+        if {$y < $low || $y > $high} { incr outside }
         set nearest 1e9
         foreach pin $pins {
             set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
@@ -212,9 +220,9 @@ foreach {controller group} $bist_groups {
         continue
     }
     set mean [expr {$total / $cells}]
-    result [expr {$farthest <= $bist_reach && $mean <= $bist_distance}] \
-        [format "%s: %d cells, %.1f um from the pins of %s on average, %.1f um at most" \
-             $controller $cells $mean [join $group {, }] $farthest]
+    result [expr {$outside == 0 && $mean <= $bist_distance}] \
+        [format "%s: %d cells, %d outside y %.1f to %.1f um, %.1f um from the pins of %s on average, %.1f um at most" \
+             $controller $cells $outside $low $high $mean [join $group {, }] $farthest]
 }
 
 # ------------------------------------------------------------------------------
@@ -353,45 +361,32 @@ result [expr {$reserved_shapes == 0}] "$reserved_shapes signal wire shapes on M7
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Loads of a net, followed through buffers and inverters that repair inserted.
+# Loads of a net, followed through buffers and inverters that repair inserted:
+# the scan flops whose SI it reaches, and a scan output that it drives. Repair
+# may rebuild the buffer that ends a chain, so the end is the scan_out port
+# itself, reached through buffers and inverters only.
 proc scan_loads {net} {
     set found {}
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue net]
+        foreach term [$net getBTerms] {
+            if {[string match {scan_out\[*\]} [$term getName]]} { lappend found "port [$term getName]" }
+        }
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} continue
             set inst [$term getInst]
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master]} {
                 if {[[$term getMTerm] getName] eq "SI"} { lappend found $inst }
-            } elseif {[regexp {^(BUF|INV)} $master] && ![string match scan_out_buffer_* [plain [$inst getName]]]} {
+            } elseif {[regexp {^(BUF|INV)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
                 }
-            } elseif {[string match scan_out_buffer_* [plain [$inst getName]]]} {
-                lappend found $inst
             }
         }
     }
     return $found
-}
-
-# Whether a net reaches the named output port, through port buffers.
-proc reaches_port {net name} {
-    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
-        foreach term [$net getBTerms] {
-            if {[$term getName] eq $name} { return 1 }
-        }
-        set next "NULL"
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
-                set next [[[$term getInst] findITerm Y] getNet]
-            }
-        }
-        set net $next
-    }
-    return 0
 }
 
 set lengths {}
@@ -409,8 +404,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         set next [lindex $loads 0]
-        if {[string match scan_out_buffer_* [plain [$next getName]]]} {
-            set ended [reaches_port [[$next findITerm Y] getNet] "scan_out\[$chain\]"]
+        if {[string match "port *" $next]} {
+            set ended [expr {[lindex $next 1] eq "scan_out\[$chain\]"}]
             break
         }
         incr length
