@@ -25,6 +25,7 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 ``signoff_a``          sign-off, no GDS  +21.1     0       +5.9      0 (adjusted)       n/a   23,447
 ``signoff_b``          sign-off, GDS     +31.2     0       +1.5      0 (adjusted)       2015  23,178
 ``signoff_c``          sign-off, GDS     +41.4     0       +6.0      0 (adjusted)       0     23,230
+``signoff_d``          sign-off, GDS     +58.7     0       +7.5      0 (adjusted)       0     23,104
 =====================  ================  ========  ======  ========  =================  ====  ==========
 
 The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
@@ -47,3 +48,9 @@ command was stopped before its report. Their DRC count is that of the kit's
 deck in the rules that stock blocks do not break, and their area is the cell
 and macro area that the command reports, fill and taps left out
 (``signoff_a``: the flow's design area).
+
+``signoff_d`` is the closing run on the layout of commit ee0c205, after the
+BIST fail map and the fix that the bench's BIST checks asked for, with the
+outline kept and the BIST controllers held in their bands. Its record is
+``closure.rst``, and its DRC count covers the default draw of windows and one
+more seed, 155 of the die's 459 windows.
