@@ -216,20 +216,20 @@ Contents are not reset.
 
 Each of the 256 sessions has two 64-bit words, A and B.
 
-==========  ===========  ===========================================================
-Word, bits  Field        Description
-==========  ===========  ===========================================================
-A 0         enable       Session sends probes
-A 6:1       template     Header template, 0 to 63
-A 14:7      length       Probe length in bytes; 64 to 128 (other values are clamped)
-A 21:15     offset       Message offset *m* of the probe's delay message
-A 31:22     tunnel       Probe sideband tunnel
-A 32        color        Probe sideband color
-A 38:33     label_offset Probe sideband label offset
-A 63:39     reserved     Stored as written
-B 31:0      interval     Probe interval in cycles
-B 63:32     next_due     Cycle count at which the next probe is due
-==========  ===========  ===========================================================
+==========  ============  ===========================================================
+Word, bits  Field         Description
+==========  ============  ===========================================================
+A 0         enable        Session sends probes
+A 6:1       template      Header template, 0 to 63
+A 14:7      length        Probe length in bytes; 64 to 128 (other values are clamped)
+A 21:15     offset        Message offset *m* of the probe's delay message
+A 31:22     tunnel        Probe sideband tunnel
+A 32        color         Probe sideband color
+A 38:33     label_offset  Probe sideband label offset
+A 63:39     reserved      Stored as written
+B 31:0      interval      Probe interval in cycles
+B 63:32     next_due      Cycle count at which the next probe is due
+==========  ============  ===========================================================
 
 The probe generator runs while CONTROL bit 0 is set and the session and
 template memories are not under BIST. It walks the sessions in order,
@@ -276,16 +276,16 @@ increases by 1.
 
 A configuration packet carries one command at its message offset *m*.
 
-==================  ===========  ==================================================
-Bytes               Field        Description
-==================  ===========  ==================================================
-*m*                 code         Command code (6.2)
-*m* + 1             tag          Returned in the answer
-*m* + 2, *m* + 3    reserved
-*m* + 4 to *m* + 7  address      32-bit address (6.3)
-*m* + 8 to *m* + 15 data         64-bit data
-*m* + 16 to *m* + 47 wide        256-bit data, bits 255:248 in byte *m* + 16
-==================  ===========  ==================================================
+====================  ===========  ==================================================
+Bytes                 Field        Description
+====================  ===========  ==================================================
+*m*                   code         Command code (6.2)
+*m* + 1               tag          Returned in the answer
+*m* + 2, *m* + 3      reserved
+*m* + 4 to *m* + 7    address      32-bit address (6.3)
+*m* + 8 to *m* + 15   data         64-bit data
+*m* + 16 to *m* + 47  wide         256-bit data, bits 255:248 in byte *m* + 16
+====================  ===========  ==================================================
 
 6.2 Commands
 ------------
