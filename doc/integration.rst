@@ -432,8 +432,8 @@ glitch power out, and one set of RC rules serves the slow and the fast corner.
 
 The following were not run or not checked.
 
-* The kit's DRC deck ran on 196 of the die's 459 windows of about 10 um, in
-  the sign-off command's default draw and the draws of seeds 22 and 1. The macros are black boxes in DRC and LVS, taken
+* The kit's DRC deck ran on 223 of the die's 459 windows of about 10 um, in
+  the sign-off command's default draw and the draws of seeds 22, 1 and 21. The macros are black boxes in DRC and LVS, taken
   as their LEF pins.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and no device was extracted. The kit has no antenna rules.

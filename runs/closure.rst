@@ -66,7 +66,7 @@ Clock latency and skew, SS                       287 ps, 27.4 ps       299 ps, 3
 Clock slew at the registers                      29.8 ps               32.7 ps
 SLVT share                                       3.2%                  1.9%
 Mutants caught, all and control                  30 of 30, 18 of 20    30 of 30, 19 of 20
-DRC windows checked, no marker beyond stock      92                    196, seeds below
+DRC windows checked, no marker beyond stock      92                    223, seeds below
 ===============================================  ====================  ====================
 
 Some lines of the sign-off report follow.
@@ -140,6 +140,7 @@ Seed       Windows  New windows  Windows so far
 default    92       92           92
 22         92       63           155
 1          92       41           196
+21         92       27           223
 =========  =======  ===========  ==============
 
 The window of each run was read from the position of its clipped GDS. The

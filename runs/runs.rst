@@ -53,4 +53,4 @@ and macro area that the command reports, fill and taps left out
 BIST fail map and the fix that the bench's BIST checks asked for, with the
 outline kept and the BIST controllers held in their bands. Its record is
 ``closure.rst``, and its DRC count covers the default draw of windows and one
-more seeds, 196 of the die's 459 windows.
+more seeds, 223 of the die's 459 windows.
