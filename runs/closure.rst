@@ -81,8 +81,12 @@ Some lines of the sign-off report follow.
    SIGNOFF PASS readfield_oam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The setup slack moved by 17.3 ps, just inside the record check's 2% of the
-period (17.8 ps). After the comparison ``runs/signoff.csv`` was renewed from
-this layout.
+period (17.8 ps). ``runs/signoff.csv`` was then renewed by a run with
+``--record`` of the checks that give its figures (bench, size, placement,
+routing, power, slack, constrained and exceptions) on the same layout. That
+run was stopped after 114 minutes in the audit of the BIST mode's exceptions,
+and the command wrote the file as it stopped. Every figure in the file equals
+the one in the report of ``signoff_d``.
 
 4 Own checks
 ============
