@@ -63,6 +63,7 @@ global_route -start_incremental
 repair_design_rules
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+guide_bist_controllers
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/10_congestion_repaired.rpt
 

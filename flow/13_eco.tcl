@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $changed cells new or resized"
+guide_bist_controllers
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

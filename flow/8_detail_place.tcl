@@ -31,39 +31,9 @@ repair_design_rules
 # BIST controllers
 # ------------------------------------------------------------------------------
 
-# Each March C- controller stays in the band of its macro group. Global
-# placement pulls a few of the counter controller's status drivers toward the
-# configuration unit in the middle band, so every controller cell outside its
-# band is moved to the band's edge at the same x, and legalization follows.
-set core        [$block getCoreArea]
-set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_top    [ord::dbu_to_microns [$core yMax]]
-set north_edge  [expr {$core_top - $north_band + $row_height}]
-set south_edge  [expr {$core_bottom + $south_band - $row_height}]
-set bist_bands  [list u_bist_counters [list $north_edge $core_top] \
-                      u_bist_sessions [list $core_bottom $south_edge] \
-                      u_bist_results  [list $core_bottom $south_edge]]
-
-foreach {controller band} $bist_bands {
-    lassign $band low high
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {![string match u_memories/$controller/* [string map {\\ {}} [$inst getName]]]} continue
-        lassign [$inst getLocation] x y
-        set bottom [ord::dbu_to_microns $y]
-        set top    [expr {$bottom + [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
-        if {$bottom < $low} {
-            set bottom $low
-        } elseif {$top > $high} {
-            set bottom [expr {$high - ($top - $bottom)}]
-        } else {
-            continue
-        }
-        $inst setLocation $x [ord::microns_to_dbu $bottom]
-        incr moved
-    }
-    puts "bist: $controller, $moved cells moved into [format {%.2f to %.2f um} $low $high]"
-}
+# Global placement pulls a few of the counter controller's status drivers
+# toward the configuration unit in the middle band.
+guide_bist_controllers
 
 # ------------------------------------------------------------------------------
 # Legal placement

@@ -159,6 +159,7 @@ repair_timing -hold -hold_margin 5
 # Legal placement
 # ------------------------------------------------------------------------------
 
+guide_bist_controllers
 detailed_placement
 check_placement -verbose
 global_connect
