@@ -88,13 +88,14 @@ for the session pair, 1,042 for the template pair), which gives channels of
 7.8, 8.1 and 30.5 um. Macros stand flush with a core edge or at least 14 um
 from it, and a 1 um halo around each macro has no rows.
 
-Each March C- controller is placed by connectivity beside its macros.
-Detailed placement moves any controller cell that global placement left
-outside its band to the band's edge, and the floorplan check requires every
+Each March C- controller is placed by connectivity beside its macros. Ahead of
+every legalization (detailed placement, the clock tree, global route and the
+ECO stage), any controller cell that placement or timing repair left outside
+its band is moved to the band's edge. The floorplan check requires every
 controller cell to lie within one pin channel of the rows of its macros and
 the cells to lie 10 um from the group's pins on average.
 
-The routed block of run ``signoff_d`` is shown in the figure below, with the
+The routed block of run ``release_1_0`` is shown in the figure below, with the
 standard cells colored by unit (``make picture``). The stream runs from
 ``u_stream_in`` at the west edge through ``u_label_scan``, ``u_merge`` and
 ``u_timestamp_unit`` to ``u_stream_out`` at the east edge, and the collars
@@ -103,7 +104,7 @@ stand beside their macros.
 .. figure:: layout_units.png
    :width: 100%
 
-   Units of run ``signoff_d``, with the 21 macros outlined and the seven M7
+   Units of run ``release_1_0``, with the 21 macros outlined and the seven M7
    reservation stripes hatched. Cells of no unit are gray, and fill and taps
    are left out.
 

@@ -21,10 +21,10 @@ the layout in the Readfield-OAM Floorplan Sheet.
 
 The chip team works from the hand-off set that ``make handoff`` collects
 (Readfield-OAM Floorplan Sheet, Section 6). The figures come from run
-``signoff_d``, ``make signoff`` on the layout of commit ee0c205 with 18,187
-flops, from the flow's own reports of that layout, and in one table from an
-earlier layout with the same floorplan and clock tree. Each table names its
-run.
+``release_1_0``, ``make signoff`` from a clean checkout of commit 71e89a4
+(release 1.0) with 18,187 flops, from the flow's own reports of that layout,
+and in one table from an earlier layout with the same floorplan and clock
+tree. Each table names its run.
 
 2 Outline and placement
 =======================
@@ -60,8 +60,8 @@ and straps of one instance continue those of the next.
 The pin table ``readfield_oam_pins.csv`` lists every signal port with its
 direction, edge, place along the edge (counted from the south or west end),
 layer and centre in um. The table below summarizes it by interface for the
-layout of ``signoff_d``. Positions run along the edge, y on the west and east edges and
-x on the south edge.
+layout of ``release_1_0``. Positions run along the edge, y on the west and
+east edges and x on the south edge.
 
 ========================  ============================  ======  ======  ==================
 Interface                 Ports                         Edge    Layers  Span (um)
@@ -157,7 +157,7 @@ edges.
 ---------------
 
 The block's own static drop is given below for the layout of run
-``signoff_d``, at the typical supply of 0.7 V, with cell powers from the
+``release_1_0``, at the typical supply of 0.7 V, with cell powers from the
 testbench's workload run. The sign-off command adds each macro's Liberty
 internal power to the specification's macro figure, and the project's own check
 (``make ir``) uses the specification's figures alone (2.0 mW for each counter
@@ -173,9 +173,9 @@ Sign-off command, Liberty power added    1.70% (11.9 mV)   2.27% (15.9 mV)   1.3
 Own check, specification's macro powers  1.22% (8.5 mV)    1.22% (8.5 mV)    1.78%     1.78%
 =======================================  ================  ================  ========  ========
 
-In run ``signoff_d`` the worst drop lies in the north-east of the counter band,
-at about x = 160 um and y = 207 um. The block draws 190.1 mW in
-that run on the workload at TT, of which 151.6 mW is macro power (estimate).
+In run ``release_1_0`` the worst drop lies in the north-east of the counter
+band, at about x = 160 um and y = 207 um. The block draws 190.1 mW in that run
+on the workload at TT, of which 151.6 mW is macro power (estimate).
 
 6 Clock
 =======
@@ -209,32 +209,32 @@ slew at the pin no larger than the one that this driver gives.
 6.2 Figures
 -----------
 
-The clock figures of run ``signoff_d`` are given below. They are the sign-off
+The clock figures of run ``release_1_0`` are given below. They are the sign-off
 command's own, from extracted wires with the tree propagated.
 
 ===============================================================  ========
 Figure                                                           Value
 ===============================================================  ========
-Mean arrival at the registers, SS                                298.8 ps
-Mean arrival at the registers, TT                                222.7 ps
-Mean arrival at the registers, FF                                179.4 ps
-Clock skew                                                       36.6 ps
-Port register furthest from the mean, SS (limit 44.45 ps)        13.2 ps
-Worst clock slew at a register clock pin, TT (limit 60 ps)       32.7 ps
+Mean arrival at the registers, SS                                294.8 ps
+Mean arrival at the registers, TT                                219.2 ps
+Mean arrival at the registers, FF                                176.2 ps
+Clock skew                                                       37.4 ps
+Port register furthest from the mean, SS (limit 44.45 ps)        12.4 ps
+Worst clock slew at a register clock pin, TT (limit 60 ps)       32.9 ps
 ===============================================================  ========
 
-The flow's finish report of the layout of ``signoff_d`` gives the arrival at the
-register and macro clock pins in each functional scene, midway between early
-and late arrival, from extracted wires. The arrivals at the macros rest on the
-clock pin loads of the typical-only macro views and are estimates.
+The flow's finish report of the layout of ``release_1_0`` gives the arrival at
+the register and macro clock pins in each functional scene, midway between
+early and late arrival, from extracted wires. The arrivals at the macros rest
+on the clock pin loads of the typical-only macro views and are estimates.
 
 =========  =========  ======  =======  ========  =======
 Scene      Sinks      Pins    Min ps   Mean ps   Max ps
 =========  =========  ======  =======  ========  =======
-func_slow  registers  18,187  283.9    292.0     321.6
-func_slow  macros     37      297.2    325.3     341.0
-func_fast  registers  18,187  168.1    174.6     191.0
-func_fast  macros     37      173.5    193.9     204.4
+func_slow  registers  18,187  279.4    287.3     316.4
+func_slow  macros     37      292.7    320.4     336.2
+func_fast  registers  18,187  164.4    170.9     186.7
+func_fast  macros     37      170.0    189.9     199.9
 =========  =========  ======  =======  ========  =======
 
 The ``clk`` pin, read with the timer on the final database of the layout
@@ -360,9 +360,9 @@ shift at 250 MHz (4.0 ns). The SCANDEF file ``readfield_oam.scandef`` lists
 each chain in shift order from its scan input to its scan output, and notes
 for each chain whether ``scan_out`` returns the data of ``scan_in`` inverted.
 Every scan flop (SDFH) has only an inverting output, so a chain of odd length
-inverts. In the layout of ``signoff_d``, whose flow stitched 18,187 flops, the chains
-hold 1,136 or 1,137 flops. The eleven chains of 1,137 invert and the five of
-1,136 do not.
+inverts. In the layout of ``release_1_0``, whose flow stitched 18,187 flops,
+the chains hold 1,136 or 1,137 flops. The eleven chains of 1,137 invert and
+the five of 1,136 do not.
 
 A shift runs as follows.
 
@@ -416,7 +416,7 @@ pins.
 4. Return ``bist_start`` low before ``bist_mode`` is set low.
 
 The three controllers run in parallel, and the specification allows 20,000
-cycles for a run. In run ``signoff_d`` the testbench measured 2,572 cycles for
+cycles for a run. In run ``release_1_0`` the testbench measured 2,572 cycles for
 a run over the 21 macros.
 
 12 Estimates and checks not run

@@ -15,7 +15,7 @@ all three controllers finish in 2,572 cycles and the counter controller alone
 in 784. With a stuck cell placed in any one macro, BIST_FAIL_MAP names exactly
 that macro and no other, for each of the 21 macros in turn. A run with four
 stuck macros names exactly those four, on the RTL and on the synthesized and
-final netlists of the closing sign-off run.
+final netlists of the closing sign-off run and of the release run.
 
 The RTL figures come from two runs. The sign-off command's bench run of the
 current RTL gives the cycle counts, the clean map and the run with four
@@ -169,25 +169,28 @@ error, the last with exit 2.
 4 Final netlist
 ===============
 
-The closing sign-off run simulated the same bench on its synthesized and its
-final netlist, with the kit's cell models and the same macro models. Each bench
-run was made from an all-ones start state of the registers and from three
-random ones (seeds 1 to 3). The BIST runs of both netlists are summarized
-below.
+The closing sign-off run (``signoff_d``) and the release run
+(``release_1_0``, ``make signoff`` from a clean checkout of release 1.0)
+simulated the same bench on their synthesized and final netlists, with the
+kit's cell models and the same macro models. Each bench run was made from an
+all-ones start state of the registers and from three random ones (seeds 1 to
+3). The BIST runs of both netlists are summarized below.
 
-===========  ===========  ============  ========================================
-Netlist      Test         Start states  Result
-===========  ===========  ============  ========================================
-synthesized  ``bist``     4 of 4        same cycles and maps as the RTL, pass
-synthesized  ``faults``   3 of 4        map 0x1a0020 after every run, pass
-final        ``bist``     4 of 4        same cycles and maps as the RTL, pass
-final        ``faults``   3 of 4        map 0x1a0020 after every run, pass
-===========  ===========  ============  ========================================
+===========  ===========  ===================  ===================  ========================================
+Netlist      Test         ``signoff_d``        ``release_1_0``      Result
+===========  ===========  ===================  ===================  ========================================
+synthesized  ``bist``     4 of 4               4 of 4               same cycles and maps as the RTL, pass
+synthesized  ``faults``   3 of 4               4 of 4               map 0x1a0020 after every run, pass
+final        ``bist``     4 of 4               4 of 4               same cycles and maps as the RTL, pass
+final        ``faults``   3 of 4               4 of 4               map 0x1a0020 after every run, pass
+===========  ===========  ===================  ===================  ========================================
 
-The ``faults`` run from the all-ones start state left its command but no log
-on either netlist when the logs were read, so it is not counted here. Every
-other log holds the same ``BIST run`` lines as the RTL, cycle for cycle. Lines
-of the final netlist from seed 1 follow.
+In ``signoff_d`` the ``faults`` run from the all-ones start state left its
+command but no log on either netlist when the logs were read, so it is not
+counted there. In ``release_1_0`` every start state left its log. Every log
+holds the same ``BIST run`` lines as the RTL, cycle for cycle. Lines of the
+final netlist of ``release_1_0`` follow, from seed 1 for ``bist`` and from the
+all-ones start state for ``faults``.
 
 .. code-block:: text
 
@@ -202,7 +205,10 @@ of the final netlist from seed 1 follow.
    BIST run: start=config controllers=111 cycles=2572 end=done fail_map=0x1a0020 status=0x770
    BIST busy: start=config controllers=001 after=31 fail_map=0x1a0000 status=0x661
    BIST run: start=config controllers=001 cycles=784 end=done fail_map=0x1a0020 status=0x770
+   BIST run: start=config controllers=010 cycles=2572 end=done fail_map=0x1a0020 status=0x770
+   BIST run: start=config controllers=100 cycles=2572 end=done fail_map=0x1a0020 status=0x770
    BIST run: start=pin controllers=111 cycles=2564 end=done fail_map=0x1a0020 status=0x770
+   faults: 14171 cycles, 35 beats in, 35 beats out, 35 answers, 0 probes, 0 errors
    BENCH PASS
 
 The runs with one stuck macro at a time were made on the RTL only.
@@ -213,8 +219,7 @@ The runs with one stuck macro at a time were made on the RTL only.
 The following was not run:
 
 * No fault was placed in the final or synthesized netlist beyond the four of
-  the committed ``faults`` run in the gate simulation, and that run is
-  counted from three start states of four.
+  the committed ``faults`` run in the gate simulation.
 * The stuck cell is a single bit held at zero in word 21. Cells stuck at one,
   transition, coupling and address faults, and faults in other words, were not
   placed, although March C- covers them.

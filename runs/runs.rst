@@ -26,6 +26,7 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 ``signoff_b``          sign-off, GDS     +31.2     0       +1.5      0 (adjusted)       2015  23,178
 ``signoff_c``          sign-off, GDS     +41.4     0       +6.0      0 (adjusted)       0     23,230
 ``signoff_d``          sign-off, GDS     +58.7     0       +7.5      0 (adjusted)       0     23,104
+``release_1_0``        sign-off, GDS     +45.4     0       +7.1      0 (adjusted)       0     23,106
 =====================  ================  ========  ======  ========  =================  ====  ==========
 
 The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
@@ -52,5 +53,10 @@ and macro area that the command reports, fill and taps left out
 ``signoff_d`` is the closing run on the layout of commit ee0c205, after the
 BIST fail map and the fix that the bench's BIST checks asked for, with the
 outline kept and the BIST controllers held in their bands. Its record is
-``closure.rst``, and its DRC count covers the default draw of windows and one
+``closure.rst``, and its DRC count covers the default draw of windows and three
 more seeds, 223 of the die's 459 windows.
+
+``release_1_0`` is the release run of commit 71e89a4 from a clean checkout,
+after the BIST band guide was applied ahead of every legalization. Its record
+is ``release.rst``, and its DRC count covers the default draw of windows and
+the further seeds listed there.
