@@ -176,5 +176,6 @@ The GDS in the set is the final GDS of step 1 (``fc4d58eb``).
 6 Not run
 =========
 
-The hand-off views were not read by a chip-level run. The macros have
+The hand-off views were not read by a chip-level run. The kit's DRC deck did
+not run on 137 of the die's 459 windows (Section 4). The macros have
 typical-only views, so timing, power and drop are estimates.
