@@ -211,3 +211,88 @@ The findings are listed below. A testbench run is named by its plusargs.
        write-data bit 20 stuck at 0, and the collar-depth check on the
        synthesized netlist. The scan shift simulation through every chain is
        not written yet.
+
+2 Review of the configuration source filter
+===========================================
+
+The configuration source filter of release 1.1 (Readfield-OAM Interface
+Datasheet, Sections 4.1 and 6.4) was reviewed before design work by one
+reviewer who had only the requirements, the plan and the datasheets of
+release 1.0. The findings are listed below, numbered on from R16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R17
+     - The plan copies the resynthesized fan-in cone of each changed register
+       into the database. The filter changes ``p1_config`` and ``p1_valid``,
+       whose cone is the whole P0 configuration decode (the 41-bit matches at
+       53 label positions, the offset select and the first bottom of stack),
+       about 1,500 cells beside the 512-bit bus. The new register map changes
+       the decode, status and read-data cones as well, so thousands of placed
+       cells are replaced.
+     - high
+     - The ECO is the smallest gate-level patch. Gates are inserted at the
+       nets whose function changes and every other cone is kept, checked for
+       equivalence against the synthesized patched RTL. A trial on a copy of
+       the release database sets the ECO's goals (Section 11.1).
+     - Trial ECO run on a copy of the release database, which reports cells
+       added, removed, resized and moved and nets rerouted. The ``frozen``,
+       ``equiv`` and ``rtl`` checks of the ECO's sign-off configuration.
+   * - R18
+     - ``+test=config`` reads register 7 and expects BAD_ADDRESS, and the
+       model ends at register 6. With CONFIG_SOURCE at index 7 that read is
+       answered OK, and a check that should stay unchanged fails.
+     - medium
+     - The BAD_ADDRESS check moves to index 9 in the testbench and in the
+       model.
+     - ``+test=config`` on the patched RTL, with the BAD_ADDRESS check at
+       index 9.
+   * - R19
+     - The filter is decided at admission. With ``m_axis_tready`` low and
+       every credit taken, a configuration packet from another tunnel is
+       accepted two cycles before a WRITE turns the filter on. It waits in
+       the skid buffer until after the write and is refused at admission,
+       although it was accepted before the stated boundary.
+     - medium
+     - The filter uses the register value of the packet's acceptance cycle,
+       through a refusal bit kept with the beat in the skid buffer, and the
+       datasheet states the boundary by acceptance cycle (Section 3.2).
+     - ``+test=backpressure`` and ``+test=backpressure +seed=2``: configuration
+       packets at gaps of 0 to 8 cycles after a WRITE of CONFIG_SOURCE under
+       random ``m_axis_tready``. The same sweep with ``m_axis_tready`` high
+       in ``+test=config``.
+   * - R20
+     - With the filter off after reset, a reset of the block alone opens
+       configuration to every tunnel. A BIST_START from another tunnel
+       accepted three cycles after the reset runs, and counting stops until
+       software writes the register again.
+     - high
+     - The filter is on after reset, on tunnel 0 (Section 6), and the
+       Readfield-OAM Integration Notes, Section 8.2, state what the chip must
+       provide.
+     - ``+test=reset``: a BIST_START from another tunnel accepted in the
+       first cycle after the reset, refused and unanswered, and both
+       registers read by a command accepted in that cycle.
+   * - R21
+     - The plan counted 43 new flops, leaving out the register's copy in
+       stream in and the refusal pipeline, which bring the change to 55 to 60.
+       With chains of 1,136 flops, one chain can take at most 55 more within
+       5%.
+     - low
+     - The flops are counted by name, 57 in all, and spread over the chains
+       near them (Sections 9 and 11.1).
+     - The project's chain-balance check and the ``frozen`` check of the ECO.
+       The scan shift simulation through every chain of the ECO netlist.
+
+The reviewer found sound that the hold of ``s_axis_tready`` counts every first
+beat whatever its class, that a refused packet is classed as data in P2 and
+counted through ``p1_valid``, that a packet with a label offset above 24 is
+never refused, and that the compare is one register-to-register step beside
+the 41-bit match.

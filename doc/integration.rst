@@ -305,6 +305,9 @@ and the constraints of the set are read together.
 8 Reset
 =======
 
+8.1 Reset of an instance
+------------------------
+
 ``rst_n`` is synchronous to ``clk`` and active low. It is registered twice at
 the pin and timed as a synchronous input with the 445 ps budget of Section 7,
 so the chip drives it from logic on the same clock. The block needs no reset
@@ -316,8 +319,9 @@ Specification, Section 6).
   ``rst_n`` is first sampled low, and ``s_axis_tready`` is high in the third
   cycle after ``rst_n`` is first sampled high again, for a reset of any length.
 * The pipeline, the queues and the registers CONTROL, BIST_STATUS,
-  BIST_FAIL_MAP, DROPPED, NOW and PROBES_SENT are cleared. Memory contents are
-  kept.
+  BIST_FAIL_MAP, DROPPED, NOW, PROBES_SENT and CONFIG_REFUSED are cleared, and
+  CONFIG_SOURCE is set to enable 1, tunnel 0 (Section 8.2). Memory contents
+  are kept.
 * The input accepts and discards beats until a beat with the first bit set, so
   a reset never joins parts of two packets.
 * A packet that was open at the output is cut without ``tlast``. The traffic
@@ -330,6 +334,25 @@ Specification, Section 6).
 
 The memories hold no defined value after power-up. A BIST run, or FILL of each
 memory space, leaves them at zero.
+
+8.2 Configuration source
+------------------------
+
+Release 1.1 takes configuration packets only from the tunnel that
+CONFIG_SOURCE names while its enable bit is set, and forwards those from other
+tunnels as data without an answer (Readfield-OAM Interface Datasheet, Sections
+4.1 and 6.4). After reset this is tunnel 0, so the chip must provide one of
+the following.
+
+* The parser gives the port's management LSP tunnel index 0.
+* Software moves the filter to the management LSP's tunnel by a WRITE of
+  CONFIG_SOURCE sent from tunnel 0. A packet sent after the answer of that
+  WRITE has arrived is decided with the new value.
+
+Software that clears the enable bit returns the block to the behaviour of
+release 1.0, which takes configuration from every tunnel. A moved filter or a
+cleared enable bit lasts until the next reset of the instance, which sets the
+filter back to tunnel 0.
 
 9 Modes
 =======

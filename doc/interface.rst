@@ -19,6 +19,9 @@ configuration packets in the output stream.
 Everything in this document is visible at the ports. The testbench checks
 against it, and the reference model in ``tb/rfo_model.sv`` implements it.
 
+This datasheet describes release 1.1. Each item in which release 1.0 differs
+ends with a sentence that gives the behaviour of release 1.0.
+
 All ports are synchronous to ``clk``. Byte *n* of a beat is ``tdata[8n+7:8n]``.
 Packet byte offsets count from byte 0 of the first beat, so packet byte *p* is
 in beat *p* / 64, lane *p* mod 64. Multi-byte fields in packets are
@@ -126,19 +129,27 @@ Each packet is classified from its first beat. Let *L* be ``label_offset``.
    R = 0 is a query and R = 1 a response.
 6. The channel type selects the class in the table below. A message whose
    ``length`` is shorter than its minimum length is data.
+7. While CONFIG_SOURCE bit 16 (enable) is set, a packet that rules 1 to 6
+   classify as configuration is refused if its tunnel (``s_axis_tuser`` bits
+   9:0) differs from CONFIG_SOURCE bits 9:0. The color is not compared. A
+   refused packet is data. It is forwarded unchanged, counted in its own
+   {color, tunnel} word (4.2) and in CONFIG_REFUSED, and never answered, and
+   its command is not run. The decision uses CONFIG_SOURCE as it stands in
+   the cycle in which the packet's first beat is accepted (6.6). Release 1.0
+   has no rule 7 and takes configuration packets from every tunnel.
 
 All bytes read by these rules lie in bytes *L* to *L* + 39 of the first beat.
 
-==============  =============  ===============  =====================================
+==============  =============  ===============  ============================================
 Channel type    Class          Minimum length   Fields after *m* (packet offsets)
-==============  =============  ===============  =====================================
-0x000A          loss           *m* + 52         session *m*+8, C1 *m*+20, C2 *m*+28
-0x000C          delay          *m* + 44         session *m*+8, TS1 *m*+12, TS2 *m*+20,
-                                                TS3 *m*+28, TS4 *m*+36
-0x000D          combined       *m* + 76         as delay, then C1 *m*+44, C2 *m*+52
+==============  =============  ===============  ============================================
+0x000A          loss           *m* + 52         session *m* + 8, C1 *m* + 20, C2 *m* + 28
+0x000C          delay          *m* + 44         session *m* + 8, TS1 *m* + 12, TS2 *m* + 20,
+                                                TS3 *m* + 28, TS4 *m* + 36
+0x000D          combined       *m* + 76         as delay, then C1 *m* + 44, C2 *m* + 52
 0x7FF8          configuration  *m* + 48         command (Section 6)
 any other       data           none
-==============  =============  ===============  =====================================
+==============  =============  ===============  ============================================
 
 Timestamps are 64-bit PTP values (seconds in the upper 32 bits, nanoseconds in
 the lower 32). Session fields are 32 bits, of which the block uses the low 8
@@ -149,8 +160,9 @@ bits (byte *m* + 11) as the session number.
 
 Every packet that is forwarded, whatever its class, is counted in the word
 {color, tunnel} of the counter memory. Configuration packets and generated
-packets are not counted. A counter word holds packets in bits 63:36 (28 bits)
-and bytes in bits 35:0 (36 bits). A packet adds 1 to the packet field and its
+packets are not counted. A refused configuration packet (4.1, rule 7) is data
+and is counted. A counter word holds packets in bits 63:36 (28 bits) and bytes
+in bits 35:0 (36 bits). A packet adds 1 to the packet field and its
 ``length`` to the byte field. Each field saturates at its all-ones value.
 
 4.3 Stamps
@@ -172,8 +184,9 @@ also where a field crosses a beat boundary.
 -----------------
 
 The block edits forwarded packets in place as listed below. All other bytes,
-and all bytes of data packets, pass unchanged. CV is the counter word of the
-packet's own {color, tunnel} after this packet has been counted.
+and all bytes of data packets (refused configuration packets included), pass
+unchanged. CV is the counter word of the packet's own {color, tunnel} after
+this packet has been counted.
 
 =================  ==================================================================
 Class              Action
@@ -335,19 +348,27 @@ gives status BAD_ADDRESS and changes nothing.
 The registers are listed below. Writes to read-only registers give
 BAD_ADDRESS.
 
-======  =============  ====  =====================================================
-Index   Name           Type  Description
-======  =============  ====  =====================================================
-0       ID             RO    0x5246_4F41_0000_00nn, nn = TS_POSITIONS
-1       CONTROL        RW    Bit 0 enables the probe generator; reset value 0
-2       BIST_STATUS    RO    Bits 2:0 busy, 6:4 done, 10:8 fail, by controller
-                             (bit order as in BIST_START)
-3       DROPPED        RW    Bits 31:0 counter updates dropped during BIST,
-                             63:32 delay responses dropped; a write sets it
-4       NOW            RO    Cycle count since reset, 32 bits
-5       PROBES_SENT    RW    Probes sent since reset, 32 bits; a write sets it
-6       BIST_FAIL_MAP  RO    One fail bit per macro, bits 20:0 (Section 10)
-======  =============  ====  =====================================================
+======  ==============  ====  =====================================================
+Index   Name            Type  Description
+======  ==============  ====  =====================================================
+0       ID              RO    0x5246_4F41_0000_00nn, nn = TS_POSITIONS
+1       CONTROL         RW    Bit 0 enables the probe generator; reset value 0
+2       BIST_STATUS     RO    Bits 2:0 busy, 6:4 done, 10:8 fail, by controller
+                              (bit order as in BIST_START)
+3       DROPPED         RW    Bits 31:0 counter updates dropped during BIST,
+                              63:32 delay responses dropped; a write sets it
+4       NOW             RO    Cycle count since reset, 32 bits
+5       PROBES_SENT     RW    Probes sent since reset, 32 bits; a write sets it
+6       BIST_FAIL_MAP   RO    One fail bit per macro, bits 20:0 (Section 10)
+7       CONFIG_SOURCE   RW    Bits 9:0 tunnel, bit 16 enable (4.1, rule 7), other
+                              bits read 0; reset value 0x0000_0000_0001_0000
+                              (enable 1, tunnel 0)
+8       CONFIG_REFUSED  RW    Bits 31:0 configuration packets refused, saturating
+                              at 0xFFFF_FFFF, 63:32 read 0; a write sets it
+======  ==============  ====  =====================================================
+
+An index of 9 or above gives BAD_ADDRESS. Release 1.0 has no registers 7 and
+8 and gives BAD_ADDRESS from index 7.
 
 6.5 Answer packet
 -----------------
@@ -408,6 +429,17 @@ the slot can come later. With the command and answer queues empty and
 ``m_axis_tready`` high, the command still sees no packet whose first beat was
 accepted more than 8 cycles after the command packet's last beat.
 
+A WRITE to CONFIG_SOURCE that starts in cycle *s* (rule 1) applies to every
+packet whose first beat is accepted in cycle *s* + 2 or later. A packet whose
+first beat was accepted in cycle *s* + 1 or earlier keeps the decision taken
+with the old value, also while it still waits inside the block, and commands
+already queued run. Under the conditions given for the rules *s* = *a* + 6, so
+the old value holds for first beats accepted up to cycle *a* + 7 and the new
+value from cycle *a* + 8. Otherwise the start is later. The old value then
+holds up to cycle *a* + 7 as well, and the new value takes over once, in a
+cycle from *a* + 8 on, and holds for every packet accepted after it. Release
+1.0 has no CONFIG_SOURCE.
+
 7 Requests that meet
 ====================
 
@@ -440,7 +472,23 @@ bit 0 set
 Configuration access to a memory under BIST        Answered BUSY, nothing changed
 Counter update while the counter BIST runs         Dropped and counted in DROPPED; loss and
                                                    combined queries get C2 = 0
+WRITE of CONFIG_SOURCE and a configuration packet  Decided with the old value if its first beat
+                                                   is accepted up to cycle *s* + 1 of the WRITE's
+                                                   start, with the new value from *s* + 2 (6.6)
+WRITE of CONFIG_SOURCE that moves the filter away  Answered as usual (status OK, the data
+from the command's own tunnel                      written)
+WRITE of CONFIG_SOURCE and commands already        They run, because each packet was decided when
+queued                                             its first beat was accepted
+READ of CONFIG_REFUSED and a refusal               Counted if the refused packet was accepted
+                                                   before the command packet; otherwise counted
+                                                   or not, which one is free
+WRITE of CONFIG_REFUSED and a refusal              Overwritten if the refused packet was accepted
+                                                   before the command packet; otherwise
+                                                   overwritten or counted after the write, which
+                                                   one is free
 =================================================  ==============================================
+
+Release 1.0 has none of the rows on CONFIG_SOURCE and CONFIG_REFUSED.
 
 8 Timing at the ports
 =====================
@@ -457,9 +505,10 @@ With input offered every cycle and ``m_axis_tready`` high, every cycle moves
 one beat through the block: an input beat is accepted, or a generated beat
 fills a slot that the block reserved by holding ``s_axis_tready`` low. The
 throughput figure (beats per cycle) counts input beats accepted plus
-generated beats sent, over cycles. A configuration packet is accepted and
-then removed from the output, and a counter command takes one input cycle
-that carries no beat, so neither leaves a beat on ``m_axis`` in its slot.
+generated beats sent, over cycles. A configuration packet that is not refused
+is accepted and then removed from the output, and a counter command takes one
+input cycle that carries no beat, so neither leaves a beat on ``m_axis`` in its
+slot.
 
 8.2 Backpressure
 ----------------
@@ -489,8 +538,15 @@ cycle (*n* = *r* + 1) as for a longer one, so a beat offered as the reset
 ends is accepted in cycle *n* + 3.
 
 A reset clears all control state: the pipeline, the queues, CONTROL,
-BIST_STATUS, BIST_FAIL_MAP, DROPPED, NOW and PROBES_SENT. Memory contents are
-kept.
+BIST_STATUS, BIST_FAIL_MAP, DROPPED, NOW, PROBES_SENT and CONFIG_REFUSED. It
+sets CONFIG_SOURCE to its reset value, so the filter is on for tunnel 0.
+Memory contents are kept.
+
+The filter already holds for a first beat accepted in cycle *n* + 3. A
+BIST_START from a tunnel other than 0 accepted in that cycle is refused. It is
+forwarded and counted as data, gets no answer and starts no run, and
+BIST_STATUS, ``bist_done`` and ``bist_fail`` keep their values. Release 1.0
+has neither register and runs that BIST_START.
 
 After reset the input discards beats (accepting them) until it sees a beat
 with the first bit set, so a reset of the block alone never joins parts of

@@ -33,6 +33,10 @@ counted (Section 11.1). The parameter ``TS_POSITIONS`` (accepted 4 to 16) sets
 the number of field inserters. It is set to 4, the value that comes nearest
 the planned size, and is readable in the ID register.
 
+This document describes release 1.1, which adds the configuration source
+filter (Readfield-OAM Interface Datasheet, Section 4.1, rule 7) to release 1.0
+by ECO. The parts that release 1.1 adds are marked where they are described.
+
 2 Pipeline
 ==========
 
@@ -165,6 +169,19 @@ After a reset, stream in accepts and discards beats until a beat with the first
 bit (``tuser`` bit 31) set. A reset of the block alone therefore never joins
 parts of two packets.
 
+Release 1.1 takes the decision of the configuration source filter in stream
+in. Stream in holds a copy of CONFIG_SOURCE (``source_tunnel``,
+``source_enable``), which loads from the configuration unit's register every
+cycle. At the pins, in the cycle in which a beat is accepted, the refusal bit
+is set when ``source_enable`` is set and ``s_axis_tuser`` bits 9:0 differ from
+``source_tunnel``. The bit travels
+with the beat through the skid buffer (``head_refused``, ``spare_refused``),
+as the first bit and the label-offset codes do. A beat that waits for
+admission therefore keeps the decision of its acceptance cycle. A command that
+starts in cycle *s* loads the register at the end of *s* and the copy at the
+end of *s* + 1, so a first beat accepted in *s* + 2 is compared with the new
+value (Readfield-OAM Interface Datasheet, Section 6.6).
+
 3.3 Label scanner
 -----------------
 
@@ -183,6 +200,14 @@ offset of 0 to 24 can reach in parallel for a GAL entry with the
 bottom-of-stack bit, the ACH and the configuration channel type, and then
 selects the first bottom of stack from the label offset. The first beat of a
 configuration packet issues no counter access.
+
+In release 1.1 this decode also reads the refusal bit of the head entry
+(Section 3.2). A configuration packet whose first beat carries the bit is not
+configuration. ``p1_config`` stays low and ``p1_valid`` is set, so its first
+beat is counted as data in P1, and the register ``p1_refused`` marks the
+refusal for the configuration unit. P2 then classes the packet as data,
+because the channel type 0x7FF8 matches no other class, and it is forwarded
+unchanged.
 
 In P2 the scanner finds the first label with the bottom-of-stack bit, checks
 for the GAL and the ACH nibble, decodes the channel type and the R flag, and
@@ -330,6 +355,14 @@ answer format are given in the Readfield-OAM Interface Datasheet, Section 6.
 
 The configuration unit also holds the registers CONTROL, DROPPED, NOW and
 PROBES_SENT.
+
+Release 1.1 adds CONFIG_SOURCE (``config_source_tunnel``,
+``config_source_enable``, register 7), which drives the copy in stream in, and
+CONFIG_REFUSED (``config_refused``, register 8). ``config_refused`` is
+incremented one cycle after ``p1_refused`` is set and saturates at all ones. A
+WRITE in the same cycle takes priority over the increment. The register read
+mux and the status decode cover indices 7 and 8, and the decode of registers 0
+to 6 is that of release 1.0.
 
 3.10 Delay unit
 ---------------
@@ -481,7 +514,9 @@ own. The edge that samples ``rst_n`` low loads the first register, the next
 edge loads the second and asserts ``rst``, and the units are reset on the edge
 after that. Only control state is reset: valid bits, pointers, state machines,
 queues and the registers CONTROL, BIST_STATUS, DROPPED, NOW and PROBES_SENT.
-Wide data registers and memory contents are not reset.
+In release 1.1 CONFIG_REFUSED is cleared, and CONFIG_SOURCE and its copy in
+stream in are set to enable 1, tunnel 0. Wide data registers and memory
+contents are not reset.
 
 The registers behind ``s_axis_tready`` and ``m_axis_tvalid`` are cleared from
 the first reset register and held clear while ``rst`` is asserted, so both
@@ -586,7 +621,9 @@ balanced within 5%, that is the longest holds at most 5% more flops than the
 shortest. For *F* flops a chain holds about *F* / 16. The architecture plan's
 estimate of 10,000 to 12,000 flops gives about 640 to 750 flops a chain. The
 first synthesis has 18,057 flops, which the layout stitches into 16 chains of
-1,128 or 1,129 flops.
+1,128 or 1,129 flops. The ECO of release 1.1 makes each of its new flops
+(Section 11.1) a scan flop and stitches it into a chain near it, spread so
+that the chains stay within 5%.
 
 ``scan_mode`` opens every clock gate and puts every collar in bypass. In bypass
 the collar keeps the functional data and address and turns only the enables
@@ -722,6 +759,26 @@ bench found that command seeing the controllers' state from before the start.
 The RTL then gives 66,812 standard cells and 18,187 flops.
 The floorplan keeps the frozen outline and reports the outline that the new
 synthesis would give (163.296 um by 261.090 um), one site column wider.
+
+Release 1.1 is made by ECO on the routed database of release 1.0, with the
+same outline. Gates are inserted only at the nets whose function changes, and
+every other cone of release 1.0 is kept. The patched RTL is also synthesized,
+and that netlist is the reference for equivalence. The change adds the 57
+flops listed below to the 18,187 of release 1.0.
+
+==========================  ==============  ====  ======================================
+Flops                       Unit            Bits  Contents
+==========================  ==============  ====  ======================================
+``config_source_tunnel``    configuration   10    CONFIG_SOURCE bits 9:0
+``config_source_enable``    configuration   1     CONFIG_SOURCE bit 16
+``config_refused``          configuration   32    CONFIG_REFUSED bits 31:0
+``source_tunnel``           stream in       10    Copy of CONFIG_SOURCE bits 9:0
+``source_enable``           stream in       1     Copy of CONFIG_SOURCE bit 16
+``head_refused``            stream in       1     Refusal bit of the skid head entry
+``spare_refused``           stream in       1     Refusal bit of the skid spare entry
+``p1_refused``              label scanner   1     Refused first beat in P1
+Total                                       57
+==========================  ==============  ====  ======================================
 
 11.2 Bands and channels
 -----------------------
