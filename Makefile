@@ -179,7 +179,8 @@ test-scan-shift: $(FLOW)/8_detail_place.odb
 
 XCHECK_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
                     asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
-XCHECK := $(call four_state,$(RTL) $(wildcard rtl/models/*.v) tests/xcheck/xcheck_tb.sv,$(XCHECK_CELLS),xcheck_tb)
+XCHECK_RTL ?= $(RTL)
+XCHECK := $(call four_state,$(XCHECK_RTL) $(wildcard rtl/models/*.v) tests/xcheck/xcheck_tb.sv,$(XCHECK_CELLS),xcheck_tb)
 
 # The run passes only on exit 0 with the verdict line.
 xcheck:
@@ -211,15 +212,82 @@ test-bist-faults: $(BIST_SOURCES)
 	SIMULATE='$(BIST_BENCH)' checks/test_bist_faults.sh $(BIST_FAULTS_DIR)_bad
 
 # ------------------------------------------------------------------------------
+# ECO: configuration source filter
+# ------------------------------------------------------------------------------
+
+# The change after release 1.0 is kept as patches to the RTL, the reference model
+# and the testbench. They are applied to a copy, so rtl/ and tb/ stay those of
+# the release and its database still rebuilds.
+ECO_NAME    := config_source
+ECO_DIR     := build/eco/$(ECO_NAME)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_RTL     := $(addprefix $(ECO_DIR)/,$(RTL))
+ECO_BENCH   := $(addprefix $(ECO_DIR)/,$(BENCH))
+
+.PHONY: eco-copy eco-synth eco-bench eco-quick
+
+$(STAMPS)/eco_copy.sum: FORCE
+	$(call stamp,$(RTL) $(wildcard rtl/models/*.v) $(BENCH) design.json $(ECO_PATCHES))
+
+$(ECO_DIR)/design.json: $(STAMPS)/eco_copy.sum
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	@mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_DIR) < $$patch || exit 1; done
+	$(PYTHON_EXE) eco/$(ECO_NAME)/design.py design.json $(ECO_DIR) > $@
+
+eco-copy: $(ECO_DIR)/design.json
+
+eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
+
+$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/design.json tools/synth.tcl tools/tools.mk $(SDC)
+	@mkdir -p $(ECO_DIR)/synth
+	$(call synthesize,$(ECO_DIR)/synth,constraints/$(DESIGN).func.sdc,$(ECO_RTL))
+
+# The layout ECO is a stage on the routed release database. Its stamp holds
+# the release's, so a change of the release redoes it.
+ECO_STAGE := config_source_3_final
+
+.PHONY: eco-layout
+
+$(STAMPS)/eco_$(ECO_NAME).sum: FORCE
+	$(call stamp,$(FLOW_COMMON) flow/eco_$(ECO_NAME).tcl $(SDC) $(STAMPS)/13_eco.sum)
+
+$(STAMPS)/eco_$(ECO_NAME).sum: | $(FLOW)/13_eco.odb
+
+$(FLOW)/$(ECO_STAGE).odb: $(STAMPS)/eco_$(ECO_NAME).sum
+	@mkdir -p $(FLOW)/logs
+	$(LAYOUT) flow/eco_$(ECO_NAME).tcl > $(FLOW)/logs/eco_$(ECO_NAME).log 2>&1 || (tail -20 $(FLOW)/logs/eco_$(ECO_NAME).log; exit 1)
+	@grep '^eco:' $(FLOW)/logs/eco_$(ECO_NAME).log
+
+$(FLOW)/$(ECO_STAGE).gds: $(FLOW)/$(ECO_STAGE).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW)/$(ECO_STAGE).def $@ > $(FLOW)/logs/gds_$(ECO_NAME).log 2>&1 \
+	    || (tail -20 $(FLOW)/logs/gds_$(ECO_NAME).log; rm -f $@; exit 1)
+	@grep '^gds:' $(FLOW)/logs/gds_$(ECO_NAME).log
+
+eco-layout: $(FLOW)/$(ECO_STAGE).gds
+
+# The run passes only when its last line is BENCH PASS.
+eco-bench: $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_DIR)/bench
+	$(call simulate,$(ECO_RTL) $(wildcard rtl/models/*.v) $(ECO_BENCH),$(CELL_MODELS),$(DESIGN)_tb,+test=workload +period_ns=0.889,$(ECO_DIR)/bench/workload.log); \
+	    status=$$?; tail -12 $(ECO_DIR)/bench/workload.log; \
+	    test $$status -eq 0 && tail -1 $(ECO_DIR)/bench/workload.log | grep -qx 'BENCH PASS'
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).quick
 
+# The ECO's configuration on the patched copy
+eco-quick: $(ECO_DIR)/design.json
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(DESIGN)-$(ECO_NAME).quick
+
 # Every step runs even after one has failed, so that a landing shows all of its
 # faults at once. Any failure fails the whole run.
-CI_STEPS := signoff-quick xcheck test-xcheck place test-gates flowcheck test-flowcheck test-collar test-collar-scan scan-shift test-scan-shift equiv early
+CI_STEPS := signoff-quick eco-quick xcheck test-xcheck place test-gates flowcheck test-flowcheck test-collar test-collar-scan scan-shift test-scan-shift equiv early
 
 ci: tools-check
 	@failed=""; \
@@ -239,7 +307,12 @@ picture: $(FLOW)/13_eco.odb
 # ------------------------------------------------------------------------------
 
 PYTHON_EXE ?= python3
-VIEWS      := build/views
+
+# RELEASE picks the database of the views and the hand-off set: 1.1 is the
+# ECO's, 1.0 the database of release 1.0.
+RELEASE       ?= 1.1
+HANDOFF_STAGE := $(if $(filter 1.0,$(RELEASE)),13_eco,$(ECO_STAGE))
+VIEWS         := build/views_$(RELEASE)
 
 gds: $(FLOW)/13_eco.gds
 
@@ -252,14 +325,14 @@ views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
 
 # The slow session writes every view but the fast model, and the fast session
 # reads the SPEF of the slow one.
-$(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef .sdc _slow.lib) &: $(FLOW)/13_eco.odb flow/14_views.tcl $(FLOW_COMMON) $(SDC)
+$(addprefix $(VIEWS)/$(DESIGN),.lef .v .spef .sdc _slow.lib) &: $(FLOW)/$(HANDOFF_STAGE).odb flow/14_views.tcl $(FLOW_COMMON) $(SDC)
 	@mkdir -p $(FLOW)/logs
-	VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/14_views.tcl > $(FLOW)/logs/views_slow.log 2>&1 \
+	VIEW_STAGE=$(HANDOFF_STAGE) VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/14_views.tcl > $(FLOW)/logs/views_slow.log 2>&1 \
 	    || (tail -20 $(FLOW)/logs/views_slow.log; exit 1)
 	@grep '^model:' $(FLOW)/logs/views_slow.log
 
 $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN).spef
-	VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/14_views.tcl > $(FLOW)/logs/views_fast.log 2>&1 \
+	VIEW_STAGE=$(HANDOFF_STAGE) VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/14_views.tcl > $(FLOW)/logs/views_fast.log 2>&1 \
 	    || (tail -20 $(FLOW)/logs/views_fast.log; exit 1)
 	@grep '^model:' $(FLOW)/logs/views_fast.log
 
@@ -269,15 +342,21 @@ $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN).spef
 
 # The project's own checks of the final layout, for the targets that the
 # sign-off command does not measure.
-FINAL      := $(FLOW)/13_eco
-REPAIRED   := (rebuffer|hold|split|wire|input|output)[0-9]+
-OWN_CHECKS := final-floorplan test-flowcheck-routed final-collar final-scan-shift xcheck ir test-ir
+# FINAL_STAGE picks the layout: the release's, or the ECO's with the sign-off
+# run and the RTL of its own configuration.
+FINAL_STAGE  ?= 13_eco
+FINAL        := $(FLOW)/$(FINAL_STAGE)
+SIGNOFF_NAME := $(if $(filter 13_eco,$(FINAL_STAGE)),$(DESIGN),$(DESIGN)-$(ECO_NAME))
+REPAIRED     := (rebuffer|hold|split|wire|input|output)[0-9]+
+OWN_CHECKS   := final-floorplan test-flowcheck-routed final-collar final-scan-shift xcheck ir test-ir
+ECO_CHECKS   := final-floorplan test-flowcheck-routed final-collar final-scan-shift xcheck ir
 
 # The IR drop check reads the instance powers of the last whole sign-off run.
 ir: $(FINAL).odb
 	@mkdir -p build/signoff
-	$(LAYOUT) flow/ir_drop.tcl > build/signoff/ir_drop.log 2>&1; status=$$?; \
-	    grep '^ir:' build/signoff/ir_drop.log || tail -20 build/signoff/ir_drop.log; exit $$status
+	IR_STAGE=$(FINAL_STAGE) IR_POWER=build/signoff/$(SIGNOFF_NAME)/power/instances.tsv \
+	    $(LAYOUT) flow/ir_drop.tcl > build/signoff/ir_drop_$(FINAL_STAGE).log 2>&1; status=$$?; \
+	    grep '^ir:' build/signoff/ir_drop_$(FINAL_STAGE).log || tail -20 build/signoff/ir_drop_$(FINAL_STAGE).log; exit $$status
 
 test-ir: $(FINAL).odb
 	LAYOUT="$(LAYOUT)" checks/test_ir_drop.sh
@@ -292,27 +371,40 @@ final-collar: $(FINAL).odb
 	checks/collar_depth.py $(FINAL).v --repair '$(REPAIRED)'
 
 final-scan-shift: $(FINAL).odb
-	SIMULATE="$(gate_simulate)" checks/scan_shift.sh $(FINAL).v build/scan_shift_final
+	SIMULATE="$(gate_simulate)" $(if $(filter $(ECO_STAGE),$(FINAL_STAGE)),SCAN_LENGTHS=$(FLOW)/$(ECO_NAME)_chains.txt) \
+	    checks/scan_shift.sh $(FINAL).v build/scan_shift_$(FINAL_STAGE)
 
 # Rebuilds every stage whose inputs changed, runs the whole sign-off and then
 # the own checks, each after a failure too. RECORD=1 renews runs/signoff.csv.
 # A whole run at 4 jobs takes about two hours and 15 GB.
 SIGNOFF_JOBS ?= 4
 
-signoff: gds views
+# The release and the ECO are judged side by side, each in its own folder.
+signoff: gds views eco-layout $(ECO_DIR)/synth/$(DESIGN).v
+	@mkdir -p build/signoff
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || failed=" sign-off"; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
+	    > build/signoff/$(DESIGN).log 2>&1 & release=$$!; \
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
+	    > build/signoff/$(DESIGN)-$(ECO_NAME).log 2>&1 & eco=$$!; \
+	wait $$release || failed=" sign-off"; \
+	wait $$eco || failed="$$failed sign-off-$(ECO_NAME)"; \
+	tail -3 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)-$(ECO_NAME).log; \
 	for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	for step in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step FINAL_STAGE=$(ECO_STAGE) XCHECK_RTL="$(ECO_RTL)" \
+	        || failed="$$failed $$step-$(ECO_NAME)"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off command and own checks passed"
+	echo "signoff: sign-off command and own checks passed for the release and the ECO"
 
 # ------------------------------------------------------------------------------
 # Hand-off set
 # ------------------------------------------------------------------------------
 
-HANDOFF         := build/handoff
+HANDOFF         := build/handoff_$(RELEASE)
 HANDOFF_THREADS ?= 4
 
 .PHONY: handoff handoff-check test-handoff-check
@@ -335,23 +427,23 @@ HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
 # A test mode's sessions read the functional SPEF and write beside the views.
 $(VIEWS)/$(DESIGN)_%_slow.lib $(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN).spef flow/14_views.tcl $(FLOW_COMMON) $(SDC)
 	@mkdir -p $(FLOW)/logs
-	VIEW_MODE=$* VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) FLOW_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/14_views.tcl \
+	VIEW_STAGE=$(HANDOFF_STAGE) VIEW_MODE=$* VIEW_CORNER=slow VIEWS_DIR=$(VIEWS) FLOW_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/14_views.tcl \
 	    > $(FLOW)/logs/views_$*_slow.log 2>&1 || (tail -20 $(FLOW)/logs/views_$*_slow.log; exit 1)
 	@grep '^model:' $(FLOW)/logs/views_$*_slow.log
 
 $(VIEWS)/$(DESIGN)_%_fast.lib: $(VIEWS)/$(DESIGN).spef flow/14_views.tcl $(FLOW_COMMON) $(SDC)
 	@mkdir -p $(FLOW)/logs
-	VIEW_MODE=$* VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) FLOW_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/14_views.tcl \
+	VIEW_STAGE=$(HANDOFF_STAGE) VIEW_MODE=$* VIEW_CORNER=fast VIEWS_DIR=$(VIEWS) FLOW_THREADS=$(HANDOFF_THREADS) $(LAYOUT) flow/14_views.tcl \
 	    > $(FLOW)/logs/views_$*_fast.log 2>&1 || (tail -20 $(FLOW)/logs/views_$*_fast.log; exit 1)
 	@grep '^model:' $(FLOW)/logs/views_$*_fast.log
 
-$(HANDOFF)/$(DESIGN)_pins.csv $(HANDOFF)/$(DESIGN).scandef &: $(FLOW)/13_eco.odb flow/15_handoff.tcl flow/settings.tcl
+$(HANDOFF)/$(DESIGN)_pins.csv $(HANDOFF)/$(DESIGN).scandef &: $(FLOW)/$(HANDOFF_STAGE).odb flow/15_handoff.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF) $(FLOW)/logs
-	HANDOFF_DIR=$(HANDOFF) FLOW_RESULTS=$(FLOW) $(LAYOUT) flow/15_handoff.tcl > $(FLOW)/logs/handoff.log 2>&1 \
+	VIEW_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF) FLOW_RESULTS=$(FLOW) $(LAYOUT) flow/15_handoff.tcl > $(FLOW)/logs/handoff.log 2>&1 \
 	    || (tail -20 $(FLOW)/logs/handoff.log; exit 1)
 	@grep '^handoff:' $(FLOW)/logs/handoff.log
 
-$(HANDOFF)/$(DESIGN).gds: $(FLOW)/13_eco.gds
+$(HANDOFF)/$(DESIGN).gds: $(FLOW)/$(HANDOFF_STAGE).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -363,11 +455,11 @@ $(HANDOFF)/%: $(VIEWS)/%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-handoff-check: $(HANDOFF)/$(DESIGN).lef $(FLOW)/13_eco.odb
-	CHECK_LEF=$(HANDOFF)/$(DESIGN).lef CHECK_DEF=$(FLOW)/13_eco.def $(LAYOUT) flow/check_handoff.tcl
+handoff-check: $(HANDOFF)/$(DESIGN).lef $(FLOW)/$(HANDOFF_STAGE).odb
+	CHECK_LEF=$(HANDOFF)/$(DESIGN).lef CHECK_DEF=$(FLOW)/$(HANDOFF_STAGE).def $(LAYOUT) flow/check_handoff.tcl
 
-test-handoff-check: $(addprefix $(HANDOFF)/,$(DESIGN).lef $(DESIGN)_slow.lib) $(FLOW)/13_eco.odb
-	LAYOUT="$(LAYOUT)" checks/test_handoff_check.sh $(HANDOFF) $(FLOW)/13_eco.def
+test-handoff-check: $(addprefix $(HANDOFF)/,$(DESIGN).lef $(DESIGN)_slow.lib) $(FLOW)/$(HANDOFF_STAGE).odb
+	LAYOUT="$(LAYOUT)" checks/test_handoff_check.sh $(HANDOFF) $(FLOW)/$(HANDOFF_STAGE).def
 
 # The manifest is written only once every file of the set holds data and the
 # checks have passed.
@@ -385,4 +477,5 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) handoff-check
 	@cat $(HANDOFF)/manifest.txt
 
 clean:
-	rm -rf build/synth build/flow build/stamps build/signoff build/bench build/equiv build/scan_shift build/scan_shift_final build/xcheck build/views
+	rm -rf build/synth build/flow build/stamps build/signoff build/bench build/equiv build/scan_shift build/scan_shift_* \
+	    build/xcheck build/views_* build/handoff_* build/eco

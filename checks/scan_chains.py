@@ -110,6 +110,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--lengths", required=True, help="expected lengths, one a line")
     parser.add_argument("--members", help="chain, position, flop and scan input net, one flop a line")
+    parser.add_argument("--expected", help="chain lengths that an ECO left, one a line, in place of equal strips")
     options = parser.parse_args()
 
     try:
@@ -125,6 +126,16 @@ def main():
     # chain lengths follow from the flop count alone.
     total = len(flops)
     expected = [(chain + 1) * total // chains - chain * total // chains for chain in range(chains)]
+    if options.expected:
+        try:
+            expected = [int(line) for line in open(options.expected).read().split()]
+        except (OSError, ValueError) as error:
+            print(f"scan_chains: cannot read {options.expected}: {error}")
+            return 2
+        if len(expected) != chains or sum(expected) != total:
+            print(f"scan_chains: {options.expected} gives {len(expected)} chains of {sum(expected)} flops, "
+                  f"the netlist {chains} of {total}")
+            return 2
     with open(options.lengths, "w") as handle:
         handle.write("".join(f"{length}\n" for length in expected))
 

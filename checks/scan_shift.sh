@@ -28,7 +28,10 @@ start=$(date +%s)
 sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' "$netlist" > "$work/netlist.v" || cannot_run "cannot copy $netlist"
 
 # Chain lengths
-python3 "$root/checks/scan_chains.py" "$work/netlist.v" --lengths "$work/lengths.txt" --members "$work/members.txt"
+# SCAN_LENGTHS names the chain lengths that an ECO left, where the chains are
+# no longer equal strips.
+python3 "$root/checks/scan_chains.py" "$work/netlist.v" --lengths "$work/lengths.txt" --members "$work/members.txt" \
+    ${SCAN_LENGTHS:+--expected "$SCAN_LENGTHS"}
 trace=$?
 [ "$trace" -le 1 ] || cannot_run "the netlist could not be traced"
 
