@@ -248,6 +248,11 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/design.json tools/synth.tcl tools/tools
 # the release's, so a change of the release redoes it.
 ECO_STAGE := config_source_3_final
 
+# RELEASE picks the database of the views, the hand-off set and the picture:
+# 1.1 is the ECO's, 1.0 the database of release 1.0.
+RELEASE       ?= 1.1
+HANDOFF_STAGE := $(if $(filter 1.0,$(RELEASE)),13_eco,$(ECO_STAGE))
+
 .PHONY: eco-layout
 
 $(STAMPS)/eco_$(ECO_NAME).sum: FORCE
@@ -299,20 +304,15 @@ ci: tools-check
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: all steps passed"
 
-picture: $(FLOW)/13_eco.odb
-	$(PYTHON_EXE) flow/picture.py $(FLOW)/13_eco.def $(FLOW)
+picture: $(FLOW)/$(HANDOFF_STAGE).odb
+	$(PYTHON_EXE) flow/picture.py $(FLOW)/$(HANDOFF_STAGE).def $(FLOW)
 
 # ------------------------------------------------------------------------------
 # GDS and hand-off views
 # ------------------------------------------------------------------------------
 
 PYTHON_EXE ?= python3
-
-# RELEASE picks the database of the views and the hand-off set: 1.1 is the
-# ECO's, 1.0 the database of release 1.0.
-RELEASE       ?= 1.1
-HANDOFF_STAGE := $(if $(filter 1.0,$(RELEASE)),13_eco,$(ECO_STAGE))
-VIEWS         := build/views_$(RELEASE)
+VIEWS      := build/views_$(RELEASE)
 
 gds: $(FLOW)/13_eco.gds
 

@@ -165,13 +165,19 @@ placement the flops are cut into 16 vertical strips of equal count, and each
 chain climbs the west half of its strip and returns down the east half, so it
 starts and ends near the scan ports on the south edge. A chain never ends on a
 flop that is fed from an input port. Each scan output is driven by a buffer of
-its own. The chains hold 1,135 or 1,136 flops.
+its own. In release 1.0 the chains hold 1,136 or 1,137 flops. The ECO of
+release 1.1 puts each of its 57 new flops into the chain of the nearest flop
+on the free-running clock, ahead of that flop, and no chain takes more than
+six, so the chains hold 1,136 to 1,143 flops.
 
 6 Hand-off set
 ==============
 
-``make handoff`` collects the views of the final layout in ``build/handoff``,
-checks the abstract against the final DEF and then writes ``manifest.txt``,
+``make handoff`` collects the views of the final layout in
+``build/handoff_1.1``, from the database of the configuration source ECO
+(release 1.1). ``make handoff RELEASE=1.0`` builds the set of release 1.0 from
+its own database in ``build/handoff_1.0``. Each run checks the abstract against
+the final DEF and then writes ``manifest.txt``,
 which gives the size in bytes and the SHA-256 of every file. The target fails
 when a file is missing or empty. The files are listed in the table below.
 

@@ -111,7 +111,26 @@ max    = 261.10
 # Size of the ECO
 # ------------------------------------------------------------------------------
 
-# No release cell moves.
+# Bounds from the trial on a copy of the release database, which added 696
+# cells (684 of the patch, 12 repair buffers), removed, resized and moved none,
+# and had 2,033 nets routed again. The flow repeats exactly, so the margin is
+# only for a changed repair.
+[[goal]]
+figure = "cells_added"
+max    = 720
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2200
