@@ -9,6 +9,22 @@ set release $results
 load_stage 13_eco {slow fast}
 read_spef $release/13_eco.spef
 
+# Slowest clock pin of each clock net on the release's extracted wires. New
+# flops go only on leaves that have room (see the chains below).
+set leaf_slew [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set net [get_full_name $net]
+    if {[catch {get_property $pin slew_max} slew] || $slew eq ""} continue
+    if {![dict exists $leaf_slew $net] || $slew > [dict get $leaf_slew $net]} {
+        dict set leaf_slew $net $slew
+    }
+}
+set slews [lsort -real [dict values $leaf_slew]]
+set slew_limit [lindex $slews [expr {[llength $slews] / 2}]]
+puts [format "eco: clock leaves up to %.1f ps taken, the slowest at %.1f ps" $slew_limit [lindex $slews end]]
+
 # The stages are saved beside the release's, or in ECO_RESULTS for a trial
 if {[info exists ::env(ECO_RESULTS)]} {
     set results $::env(ECO_RESULTS)
@@ -549,27 +565,38 @@ puts "eco: release chains of [tcl::mathfunc::min {*}$chain_length] to [tcl::math
 
 # Each new flop goes into the chain of the nearest ungated flop, ahead of it,
 # and takes its clock and scan enable nets. No chain takes more than a few, so
-# the chains stay balanced.
+# the chains stay balanced. New flops placed by their data alone sat up to
+# 20 um from their leaf and broke the clock slew limit at TT, so each new flop
+# moves next to that flop, a leaf takes one new flop at most, and only a leaf
+# whose slowest sink lies below the median of the clock nets.
 set chain_added [lrepeat $scan_chains 0]
 set chain_limit [expr {([llength $new_flops] + $scan_chains - 1) / $scan_chains + 2}]
+set leaf_taken  [dict create]
 set candidates {}
 dict for {inst chain} $chain_of {
-    if {![dict exists $clock_nets [[$inst findITerm CLK] getNet]]} continue
-    lappend candidates [list $inst {*}[centre $inst] $chain]
+    set clock [[$inst findITerm CLK] getNet]
+    if {![dict exists $clock_nets $clock]} continue
+    if {![dict exists $leaf_slew [$clock getName]] || [dict get $leaf_slew [$clock getName]] > $slew_limit} continue
+    lappend candidates [list $inst {*}[centre $inst] $chain $clock]
 }
 foreach flop $new_flops {
     lassign [dict get $position $flop] x y
     set best ""
     set distance inf
     foreach candidate $candidates {
-        lassign $candidate inst cx cy chain
-        if {[lindex $chain_added $chain] >= $chain_limit} continue
+        lassign $candidate inst cx cy chain clock
+        if {[lindex $chain_added $chain] >= $chain_limit || [dict exists $leaf_taken $clock]} continue
         set d [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$d < $distance} { set best $inst; set distance $d }
     }
     set chain [dict get $chain_of $best]
     lset chain_added $chain [expr {[lindex $chain_added $chain] + 1}]
+    dict set leaf_taken [[$best findITerm CLK] getNet] 1
 
+    # The new flop sits beside the flop whose leaf it shares, to keep the
+    # leaf's wire short.
+    lassign [centre $best] best_x best_y
+    $flop setLocation $best_x $best_y
     [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
     [$flop findITerm SE] connect [[$best findITerm SE] getNet]
     set scan_input [$best findITerm SI]
