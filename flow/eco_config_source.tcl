@@ -690,7 +690,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-repair_design_rules
+# Design rules with margins, because the sign-off extraction read 320.3 ps of
+# slew on a new input where the flow's read 307 ps, against a limit of 320. The
+# test controls are freed for it as in the release's repair.
+foreach mode [dict keys $mode_sdc_files] {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_mode scan_en bist_mode}]
+}
+repair_design -slew_margin 20 -cap_margin 20
+read_mode_constraints
 repair_timing -setup -setup_margin 25 -skip_gate_cloning
 repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement

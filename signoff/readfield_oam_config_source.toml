@@ -111,13 +111,13 @@ max    = 261.10
 # Size of the ECO
 # ------------------------------------------------------------------------------
 
-# Bounds from the trial on a copy of the release database, which added 696
-# cells (684 of the patch, 12 repair buffers), removed, resized and moved none,
-# and had 2,033 nets routed again. The flow repeats exactly, so the margin is
+# Bounds from the trial on a copy of the release database, which added 719
+# cells (684 of the patch, 35 repair buffers), removed, resized and moved none,
+# and had 2,011 nets routed again. The flow repeats exactly, so the margin is
 # only for a changed repair.
 [[goal]]
 figure = "cells_added"
-max    = 720
+max    = 750
 
 [[goal]]
 figure = "cells_removed"
