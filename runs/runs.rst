@@ -27,6 +27,8 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 ``signoff_c``          sign-off, GDS     +41.4     0       +6.0      0 (adjusted)       0     23,230
 ``signoff_d``          sign-off, GDS     +58.7     0       +7.5      0 (adjusted)       0     23,104
 ``release_1_0``        sign-off, GDS     +45.4     0       +7.1      0 (adjusted)       0     23,106
+``config_source_a``    ECO sign-off      +17.9     0       +7.2      0 (adjusted)       0     23,197
+``release_1_1``        ECO sign-off      +20.2     0       +6.0      0 (adjusted)       0     23,199
 =====================  ================  ========  ======  ========  =================  ====  ==========
 
 The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
@@ -60,3 +62,10 @@ more seeds, 223 of the die's 459 windows.
 after the BIST band guide was applied ahead of every legalization. Its record
 is ``release.rst``, and its DRC count covers the default draw of windows and
 the further seeds listed there.
+
+``config_source_a`` is the first sign-off run of the configuration source ECO
+on the release 1.0 database, with its own configuration. Every check passed
+but the clock slew at TT on three new flops, which led to the stage's rules
+for placing new flops on clock leaves. ``release_1_1`` is the release run of
+release 1.1 from a clean checkout. Their record is ``eco_config_source.rst``,
+and their DRC count covers the default draw and the seeds listed there.
