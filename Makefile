@@ -389,7 +389,7 @@ signoff: gds views eco-layout $(ECO_DIR)/synth/$(DESIGN).v
 	    > build/signoff/$(DESIGN)-$(ECO_NAME).log 2>&1 & eco=$$!; \
 	wait $$release || failed=" sign-off"; \
 	wait $$eco || failed="$$failed sign-off-$(ECO_NAME)"; \
-	tail -3 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)-$(ECO_NAME).log; \
+	tail -n 3 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)-$(ECO_NAME).log; \
 	for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
