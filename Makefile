@@ -376,7 +376,7 @@ final-scan-shift: $(FINAL).odb
 
 # Rebuilds every stage whose inputs changed, runs the whole sign-off and then
 # the own checks, each after a failure too. RECORD=1 renews runs/signoff.csv.
-# A whole run at 4 jobs takes about two hours and 15 GB.
+# Both configurations at 4 jobs each took 2 h 32 min from a clean checkout.
 SIGNOFF_JOBS ?= 4
 
 # The release and the ECO are judged side by side, each in its own folder.
@@ -399,6 +399,22 @@ signoff: gds views eco-layout $(ECO_DIR)/synth/$(DESIGN).v
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off command and own checks passed for the release and the ECO"
+
+# DRC draws beyond the default one on the ECO's layout. Together with it they
+# take every window that holds a new cell, and all but five that hold a new
+# wire. Each draw runs in a folder of its own; make -j3 runs three at a time.
+ECO_DRC_SEEDS := 25 17 9 36 6 4 2 28 21 15 7 13
+DRC_JOBS      ?= 3
+
+.PHONY: eco-drc-seeds
+eco-drc-seeds: $(foreach seed,$(ECO_DRC_SEEDS),eco-drc-seed-$(seed))
+
+eco-drc-seed-%: FORCE
+	@mkdir -p build/signoff
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only drc --seed $* -j $(DRC_JOBS) \
+	    --out build/signoff/$(DESIGN)-$(ECO_NAME).drc_$* > build/signoff/$(DESIGN)-$(ECO_NAME).drc_$*.log 2>&1 \
+	    || (tail -n 20 build/signoff/$(DESIGN)-$(ECO_NAME).drc_$*.log; exit 1)
+	@grep -E '^(PASS|FAIL) ' build/signoff/$(DESIGN)-$(ECO_NAME).drc_$*.log
 
 # ------------------------------------------------------------------------------
 # Hand-off set
