@@ -401,9 +401,9 @@ signoff: gds views eco-layout $(ECO_DIR)/synth/$(DESIGN).v
 	echo "signoff: sign-off command and own checks passed for the release and the ECO"
 
 # DRC draws beyond the default one on the ECO's layout. Together with it they
-# take every window that holds a new cell, and all but five that hold a new
+# take every window that holds a new cell, and all but three that hold a new
 # wire. Each draw runs in a folder of its own; make -j3 runs three at a time.
-ECO_DRC_SEEDS := 25 17 9 36 6 4 2 28 21 15 7 13
+ECO_DRC_SEEDS := 25 17 9 36 6 4 2 28 21 15 7 13 31 34
 DRC_JOBS      ?= 3
 
 .PHONY: eco-drc-seeds
