@@ -42,6 +42,20 @@ clone with an empty build folder:
 The ECO's final DEF and GDS in the clone equal those of the working build
 (SHA-256 ``10436f6a`` and ``6fff96c4``).
 
+Run ``release_1_1b`` repeated step 1 from a fresh clone of commit 5682387,
+which differs from the release only in the summary lines that ``make
+signoff`` prints, with an empty build folder and no other sign-off run of a
+whole configuration beside it. At its default of 4 jobs for each
+configuration, ``make signoff`` rebuilt both databases to the same DEF and
+GDS (``14a6f997``, ``fc4d58eb``, ``10436f6a`` and ``6fff96c4``), gave SIGNOFF
+PASS on the release configuration (29 checks) and on the ECO's (30 checks,
+frozen, equiv, rtl, goals and record among them, nothing left out), and
+passed every own check of both layouts, the ECO's IR drop check among them.
+It took 2 hours 32 minutes, and the machine held at most 41 GiB in all, with
+the DRC-only runs of Section 6 beside it. ``make handoff`` then built the set
+of release 1.1 in 79 seconds, with its checks passing and its files equal to
+those of step 3.
+
 2 Patch and testbench
 =====================
 
@@ -268,20 +282,60 @@ model checks of the three modes and the manifest passed.
 The command's DRC check runs the deck on 92 of the die's 459 windows, drawn
 by a seed with a weight toward windows with cells. Windows are taken here as
 the cells of a 17 by 27 grid over the die, and the windows of each draw were
-read from the window layouts that the check writes.
+read from the window layouts that the check writes. A draw depends on the
+seed and the die, not on the layout. The default draw read on the layouts of
+``config_source_a`` and of release 1.1 is the same, and the draw of every
+seed run below, read first from a short run that was stopped once the
+windows were written, equals that of its whole run.
 
 The new cells of the ``config_source_a`` layout lay in 41 windows. Its
 default draw and seeds 15, 2, 4, 36 and 17 (each an ``--only drc`` run with
 its own output folder, about 40 minutes at 3 jobs) passed with no marker
 beyond a stock block's and checked all 41. That layout was then replaced.
 
-The new cells of the final layout lie in 79 windows, more than before,
-because each new flop now sits beside the flop whose clock leaf it takes. The
-default draw of run ``release_1_1`` checked 26 of them, which hold 255 of the 719 new cells, with no marker beyond a stock block's of them. From the draws of
-twelve seeds read on the layout of commit c199e57, seeds 17, 25, 2, 15, 4, 28
-and 30 would cover the rest, but the layout has changed since, so its draws
-must be read again. No further seed was run on the final layout, so 53 windows with 464 new cells
-are not checked yet.
+The new cells of the final layout touch 84 windows, counted by each cell's
+outline, more than before, because each new flop now sits beside the flop
+whose clock leaf it takes. The router also laid new wires or vias on 2,007
+nets, in 150 windows, counted by the extent of each new piece. The default
+draw of run ``release_1_1`` checked 26 of the 84. The draws of 37 seeds (2 to
+37 and 56) were read, and the seeds below were run on the final GDS
+(``6fff96c4``), each as ``signoff run
+signoff/readfield_oam_config_source.toml --only drc --seed S -j 3`` with its
+own output folder, in 34 to 45 minutes. ``make eco-drc-seeds`` runs the same
+draws. The first run of seed 34 stopped at its eleventh window when the
+window files of the draws being read filled the disk, and it was run again.
+The table gives, for each draw in the order run, the windows with new cells
+and with new wires that no earlier draw had checked.
+
+==========  ==========================  ======================  ========================
+Draw        Windows with new cells      Windows with new wires  Result
+            (new cells in them)
+==========  ==========================  ======================  ========================
+default     26 (255)                    46                      no marker beyond stock
+25          22 (215)                    34                      no marker beyond stock
+17          14 (116)                    19                      no marker beyond stock
+9           8 (110)                     15                      no marker beyond stock
+36          5 (10)                      11                      no marker beyond stock
+6           5 (6)                       8                       no marker beyond stock
+4           2 (5)                       2                       no marker beyond stock
+2           2 (2)                       3                       no marker beyond stock
+28          0                           3                       no marker beyond stock
+21          0                           1                       no marker beyond stock
+15          0                           1                       no marker beyond stock
+7           0                           1                       no marker beyond stock
+13          0                           1                       no marker beyond stock
+31          0                           1                       no marker beyond stock
+34          0                           1                       no marker beyond stock
+Total       84 of 84 (719)              147 of 150
+==========  ==========================  ======================  ========================
+
+Every window with a new cell has been checked, with no marker beyond a stock
+block's. Three windows with new wires, 17 pieces in all, lie in no draw read
+and are not checked. As column and row of the grid from the die's south-west
+corner they are windows (1, 9) and (2, 8), beside the top of the result
+store at the west end of the middle band, and (8, 19), at the foot of the
+counter banks. Together the fifteen draws checked 315 of the die's 459
+windows.
 
 7 Before and after
 ==================
@@ -312,17 +366,17 @@ Power (command, workload)                        190.1 mW              190.3 mW
 IR drop, command (Liberty macro power added)     2.27%                 2.27%
 IR drop, own check (specification's powers)      1.22% / 1.22%         1.22% / 1.22%
 Scan chains                                      1,136 or 1,137        1,136 to 1,143
-DRC windows checked, of those with new cells     322 of 459 (die)      26 of 79
+DRC windows checked, of those with new cells     322 of 459 (die)      84 of 84
 DRC markers beyond a stock block's               0                     0
 ===============================================  ====================  ====================
 
 8 Not run or open
 =================
 
-* DRC of every window with a new cell: 26 of the 79 windows that hold new
-  cells of the final layout were checked (Section 6), and 53, with 464 new
-  cells, were not. The release 1.0 windows left unchecked stay as listed in
-  ``runs/release.rst``, Section 4.
+* DRC of three windows in which the router laid new wires (17 pieces) but
+  no new cell lies. No draw of the 37 seeds read takes them (Section 6).
+  Every window with a new cell was checked. The release 1.0 windows left
+  unchecked stay as listed in ``runs/release.rst``, Section 4.
 * Hand mutation of the enable copy's reset value survives, because it cannot
   be seen at the ports (Section 2).
 * Timing, power and drop rest on the macros' typical-only views and are

@@ -29,6 +29,7 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 ``release_1_0``        sign-off, GDS     +45.4     0       +7.1      0 (adjusted)       0     23,106
 ``config_source_a``    ECO sign-off      +17.9     0       +7.2      0 (adjusted)       0     23,197
 ``release_1_1``        ECO sign-off      +20.2     0       +6.0      0 (adjusted)       0     23,199
+``release_1_1b``       ECO sign-off      +20.2     0       +6.0      0 (adjusted)       0     23,199
 =====================  ================  ========  ======  ========  =================  ====  ==========
 
 The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
@@ -67,5 +68,7 @@ the further seeds listed there.
 on the release 1.0 database, with its own configuration. Every check passed
 but the clock slew at TT on three new flops, which led to the stage's rules
 for placing new flops on clock leaves. ``release_1_1`` is the release run of
-release 1.1 from a clean checkout. Their record is ``eco_config_source.rst``,
-and their DRC count covers the default draw and the seeds listed there.
+release 1.1 from a clean checkout, and ``release_1_1b`` the second ``make
+signoff`` from a clean checkout, in which both configurations and every own
+check passed. Their record is ``eco_config_source.rst``, and their DRC count
+covers the default draw and the seeds listed there.
