@@ -212,72 +212,13 @@ test-bist-faults: $(BIST_SOURCES)
 	SIMULATE='$(BIST_BENCH)' checks/test_bist_faults.sh $(BIST_FAULTS_DIR)_bad
 
 # ------------------------------------------------------------------------------
-# ECO: configuration source filter
+# Release
 # ------------------------------------------------------------------------------
 
-# The change after release 1.0 is kept as patches to the RTL, the reference model
-# and the testbench. They are applied to a copy, so rtl/ and tb/ stay those of
-# the release and its database still rebuilds.
-ECO_NAME    := config_source
-ECO_DIR     := build/eco/$(ECO_NAME)
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_RTL     := $(addprefix $(ECO_DIR)/,$(RTL))
-ECO_BENCH   := $(addprefix $(ECO_DIR)/,$(BENCH))
-
-.PHONY: eco-copy eco-synth eco-bench eco-quick
-
-$(STAMPS)/eco_copy.sum: FORCE
-	$(call stamp,$(RTL) $(wildcard rtl/models/*.v) $(BENCH) design.json $(ECO_PATCHES))
-
-$(ECO_DIR)/design.json: $(STAMPS)/eco_copy.sum
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	@mkdir -p $(ECO_DIR)
-	cp -r rtl tb $(ECO_DIR)/
-	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_DIR) < $$patch || exit 1; done
-	$(PYTHON_EXE) eco/$(ECO_NAME)/design.py design.json $(ECO_DIR) > $@
-
-eco-copy: $(ECO_DIR)/design.json
-
-eco-synth: $(ECO_DIR)/synth/$(DESIGN).v
-
-$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/design.json tools/synth.tcl tools/tools.mk $(SDC)
-	@mkdir -p $(ECO_DIR)/synth
-	$(call synthesize,$(ECO_DIR)/synth,constraints/$(DESIGN).func.sdc,$(ECO_RTL))
-
-# The layout ECO is a stage on the routed release database. Its stamp holds
-# the release's, so a change of the release redoes it.
-ECO_STAGE := config_source_3_final
-
-# RELEASE picks the database of the views, the hand-off set and the picture:
-# 1.1 is the ECO's, 1.0 the database of release 1.0.
-RELEASE       ?= 1.1
-HANDOFF_STAGE := $(if $(filter 1.0,$(RELEASE)),13_eco,$(ECO_STAGE))
-
-.PHONY: eco-layout
-
-$(STAMPS)/eco_$(ECO_NAME).sum: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/eco_$(ECO_NAME).tcl $(SDC) $(STAMPS)/13_eco.sum)
-
-$(STAMPS)/eco_$(ECO_NAME).sum: | $(FLOW)/13_eco.odb
-
-$(FLOW)/$(ECO_STAGE).odb: $(STAMPS)/eco_$(ECO_NAME).sum
-	@mkdir -p $(FLOW)/logs
-	$(LAYOUT) flow/eco_$(ECO_NAME).tcl > $(FLOW)/logs/eco_$(ECO_NAME).log 2>&1 || (tail -20 $(FLOW)/logs/eco_$(ECO_NAME).log; exit 1)
-	@grep '^eco:' $(FLOW)/logs/eco_$(ECO_NAME).log
-
-$(FLOW)/$(ECO_STAGE).gds: $(FLOW)/$(ECO_STAGE).odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(FLOW)/$(ECO_STAGE).def $@ > $(FLOW)/logs/gds_$(ECO_NAME).log 2>&1 \
-	    || (tail -20 $(FLOW)/logs/gds_$(ECO_NAME).log; rm -f $@; exit 1)
-	@grep '^gds:' $(FLOW)/logs/gds_$(ECO_NAME).log
-
-eco-layout: $(FLOW)/$(ECO_STAGE).gds
-
-# The run passes only when its last line is BENCH PASS.
-eco-bench: $(ECO_DIR)/design.json
-	@mkdir -p $(ECO_DIR)/bench
-	$(call simulate,$(ECO_RTL) $(wildcard rtl/models/*.v) $(ECO_BENCH),$(CELL_MODELS),$(DESIGN)_tb,+test=workload +period_ns=0.889,$(ECO_DIR)/bench/workload.log); \
-	    status=$$?; tail -12 $(ECO_DIR)/bench/workload.log; \
-	    test $$status -eq 0 && tail -1 $(ECO_DIR)/bench/workload.log | grep -qx 'BENCH PASS'
+# The views, the hand-off set and the picture are those of the final stage.
+# Releases 1.0 and 1.1 are rebuilt from their own commits (README).
+RELEASE       ?= 1.2
+HANDOFF_STAGE := 13_eco
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -286,13 +227,9 @@ eco-bench: $(ECO_DIR)/design.json
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).quick
 
-# The ECO's configuration on the patched copy
-eco-quick: $(ECO_DIR)/design.json
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(DESIGN)-$(ECO_NAME).quick
-
 # Every step runs even after one has failed, so that a landing shows all of its
 # faults at once. Any failure fails the whole run.
-CI_STEPS := signoff-quick eco-quick xcheck test-xcheck place test-gates flowcheck test-flowcheck test-collar test-collar-scan scan-shift test-scan-shift equiv early
+CI_STEPS := signoff-quick xcheck test-xcheck place test-gates flowcheck test-flowcheck test-collar test-collar-scan scan-shift test-scan-shift equiv early
 
 ci: tools-check
 	@failed=""; \
@@ -342,19 +279,15 @@ $(VIEWS)/$(DESIGN)_fast.lib: $(VIEWS)/$(DESIGN).spef
 
 # The project's own checks of the final layout, for the targets that the
 # sign-off command does not measure.
-# FINAL_STAGE picks the layout: the release's, or the ECO's with the sign-off
-# run and the RTL of its own configuration.
 FINAL_STAGE  ?= 13_eco
 FINAL        := $(FLOW)/$(FINAL_STAGE)
-SIGNOFF_NAME := $(if $(filter 13_eco,$(FINAL_STAGE)),$(DESIGN),$(DESIGN)-$(ECO_NAME))
 REPAIRED     := (rebuffer|hold|split|wire|input|output)[0-9]+
 OWN_CHECKS   := final-floorplan test-flowcheck-routed final-collar final-scan-shift xcheck ir test-ir
-ECO_CHECKS   := final-floorplan test-flowcheck-routed final-collar final-scan-shift xcheck ir
 
 # The IR drop check reads the instance powers of the last whole sign-off run.
 ir: $(FINAL).odb
 	@mkdir -p build/signoff
-	IR_STAGE=$(FINAL_STAGE) IR_POWER=build/signoff/$(SIGNOFF_NAME)/power/instances.tsv \
+	IR_STAGE=$(FINAL_STAGE) IR_POWER=build/signoff/$(DESIGN)/power/instances.tsv \
 	    $(LAYOUT) flow/ir_drop.tcl > build/signoff/ir_drop_$(FINAL_STAGE).log 2>&1; status=$$?; \
 	    grep '^ir:' build/signoff/ir_drop_$(FINAL_STAGE).log || tail -20 build/signoff/ir_drop_$(FINAL_STAGE).log; exit $$status
 
@@ -371,50 +304,23 @@ final-collar: $(FINAL).odb
 	checks/collar_depth.py $(FINAL).v --repair '$(REPAIRED)'
 
 final-scan-shift: $(FINAL).odb
-	SIMULATE="$(gate_simulate)" $(if $(filter $(ECO_STAGE),$(FINAL_STAGE)),SCAN_LENGTHS=$(FLOW)/$(ECO_NAME)_chains.txt) \
-	    checks/scan_shift.sh $(FINAL).v build/scan_shift_$(FINAL_STAGE)
+	SIMULATE="$(gate_simulate)" checks/scan_shift.sh $(FINAL).v build/scan_shift_$(FINAL_STAGE)
 
 # Rebuilds every stage whose inputs changed, runs the whole sign-off and then
 # the own checks, each after a failure too. RECORD=1 renews runs/signoff.csv.
-# Both configurations at 4 jobs each took 2 h 32 min from a clean checkout.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
-# The release and the ECO are judged side by side, each in its own folder.
-signoff: gds views eco-layout $(ECO_DIR)/synth/$(DESIGN).v
+signoff: gds views
 	@mkdir -p build/signoff
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
-	    > build/signoff/$(DESIGN).log 2>&1 & release=$$!; \
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
-	    > build/signoff/$(DESIGN)-$(ECO_NAME).log 2>&1 & eco=$$!; \
-	wait $$release || failed=" sign-off"; \
-	wait $$eco || failed="$$failed sign-off-$(ECO_NAME)"; \
-	tail -n 3 build/signoff/$(DESIGN).log build/signoff/$(DESIGN)-$(ECO_NAME).log; \
+	    > build/signoff/$(DESIGN).log 2>&1 || failed=" sign-off"; \
+	tail -n 3 build/signoff/$(DESIGN).log; \
 	for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for step in $(ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$step FINAL_STAGE=$(ECO_STAGE) XCHECK_RTL="$(ECO_RTL)" \
-	        || failed="$$failed $$step-$(ECO_NAME)"; \
-	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off command and own checks passed for the release and the ECO"
-
-# DRC draws beyond the default one on the ECO's layout. Together with it they
-# take every window that holds a new cell, and all but three that hold a new
-# wire. Each draw runs in a folder of its own; make -j3 runs three at a time.
-ECO_DRC_SEEDS := 25 17 9 36 6 4 2 28 21 15 7 13 31 34
-DRC_JOBS      ?= 3
-
-.PHONY: eco-drc-seeds
-eco-drc-seeds: $(foreach seed,$(ECO_DRC_SEEDS),eco-drc-seed-$(seed))
-
-eco-drc-seed-%: FORCE
-	@mkdir -p build/signoff
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only drc --seed $* -j $(DRC_JOBS) \
-	    --out build/signoff/$(DESIGN)-$(ECO_NAME).drc_$* > build/signoff/$(DESIGN)-$(ECO_NAME).drc_$*.log 2>&1 \
-	    || (tail -n 20 build/signoff/$(DESIGN)-$(ECO_NAME).drc_$*.log; exit 1)
-	@grep -E '^(PASS|FAIL) ' build/signoff/$(DESIGN)-$(ECO_NAME).drc_$*.log
+	echo "signoff: sign-off command and own checks passed"
 
 # ------------------------------------------------------------------------------
 # Hand-off set
@@ -494,4 +400,4 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) handoff-check
 
 clean:
 	rm -rf build/synth build/flow build/stamps build/signoff build/bench build/equiv build/scan_shift build/scan_shift_* \
-	    build/xcheck build/views_* build/handoff_* build/eco
+	    build/xcheck build/views_* build/handoff_*

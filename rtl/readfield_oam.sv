@@ -81,6 +81,12 @@ module readfield_oam #(
   logic [MAX_LABEL_OFFSET:0] p0_select;
   logic [7:0]   p0_coarse;
   logic [6:0]   p0_fine;
+  logic         p0_refused;
+
+  // configuration source
+  logic [9:0]   config_source_tunnel;
+  logic         config_source_enable;
+  logic         p1_refused;
 
   // counter access
   logic         p1_valid;
@@ -248,6 +254,8 @@ module readfield_oam #(
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
     .tod_q           (tod_q),
+    .config_source_tunnel (config_source_tunnel),
+    .config_source_enable (config_source_enable),
     .admit_ok        (admit_ok),
     .ctr_cmd_valid   (ctr_cmd_valid),
     .ctr_cmd_taken   (ctr_cmd_taken),
@@ -272,7 +280,8 @@ module readfield_oam #(
     .p0_rx           (p0_rx),
     .p0_select       (p0_select),
     .p0_coarse       (p0_coarse),
-    .p0_fine         (p0_fine)
+    .p0_fine         (p0_fine),
+    .p0_refused      (p0_refused)
   );
 
   rfo_label_scan u_label_scan (
@@ -294,10 +303,12 @@ module readfield_oam #(
     .p0_select      (p0_select),
     .p0_coarse      (p0_coarse),
     .p0_fine        (p0_fine),
+    .p0_refused     (p0_refused),
     .ctr_cmd_op     (ctr_cmd_op),
     .ctr_cmd_index  (ctr_cmd_index),
     .ctr_cmd_wdata  (ctr_cmd_wdata),
     .p1_valid       (p1_valid),
+    .p1_refused     (p1_refused),
     .p1_command     (p1_command),
     .p1_op          (p1_op),
     .p1_index       (p1_index),
@@ -500,7 +511,10 @@ module readfield_oam #(
     .bist_busy      (bist_busy),
     .bist_done      (bist_status_done),
     .bist_fail      (bist_status_fail),
-    .bist_fail_map  (bist_fail_map)
+    .bist_fail_map  (bist_fail_map),
+    .config_refusal (p1_refused),
+    .config_source_tunnel (config_source_tunnel),
+    .config_source_enable (config_source_enable)
   );
 
   rfo_probe_gen u_probe_gen (

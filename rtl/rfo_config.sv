@@ -49,7 +49,10 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
   input  logic [2:0]   bist_busy,
   input  logic [2:0]   bist_done,
   input  logic [2:0]   bist_fail,
-  input  logic [20:0]  bist_fail_map
+  input  logic [20:0]  bist_fail_map,
+  input  logic         config_refusal,
+  output logic [9:0]   config_source_tunnel,
+  output logic         config_source_enable
 );
 
   import rfo_pkg::*;
@@ -148,7 +151,8 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
   assign is_fill       = head.code == CMD_FILL;
   assign code_known    = head.code >= CMD_READ && head.code <= CMD_BIST_START;
 
-  assign register_writable = index == REG_CONTROL || index == REG_DROPPED || index == REG_PROBES_SENT;
+  assign register_writable = index == REG_CONTROL || index == REG_DROPPED || index == REG_PROBES_SENT
+                          || index == REG_CONFIG_SOURCE || index == REG_CONFIG_REFUSED;
 
   always_comb begin
     target      = TARGET_NONE;
@@ -159,7 +163,7 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
       SPACE_REGISTERS: begin
         target    = TARGET_REGISTER;
         supported = is_read || (is_write && register_writable);
-        index_ok  = index <= 24'(REG_BIST_FAIL_MAP);
+        index_ok  = index <= 24'(REG_CONFIG_REFUSED);
       end
       SPACE_COUNTERS: begin
         target      = TARGET_COUNTER;
@@ -220,6 +224,7 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
   logic [31:0] counter_drops;
   logic [31:0] delay_drops;
   logic [31:0] probes_sent;
+  logic [31:0] config_refused;
   logic [63:0] bist_status;
   logic [63:0] register_value;
   logic        register_write;
@@ -227,24 +232,29 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
   assign bist_status = {53'b0, bist_fail, 1'b0, bist_done, 1'b0, bist_busy};
 
   always_comb begin
-    case (index[2:0])
-      3'd0:    register_value = {ID_PREFIX, 8'h00, 8'(TS_POSITIONS)};
-      3'd1:    register_value = {63'b0, probe_enable};
-      3'd2:    register_value = bist_status;
-      3'd3:    register_value = {delay_drops, counter_drops};
-      3'd4:    register_value = {32'b0, now};
-      3'd5:    register_value = {32'b0, probes_sent};
+    case (index[3:0])
+      4'd0:    register_value = {ID_PREFIX, 8'h00, 8'(TS_POSITIONS)};
+      4'd1:    register_value = {63'b0, probe_enable};
+      4'd2:    register_value = bist_status;
+      4'd3:    register_value = {delay_drops, counter_drops};
+      4'd4:    register_value = {32'b0, now};
+      4'd5:    register_value = {32'b0, probes_sent};
+      4'd7:    register_value = {47'b0, config_source_enable, 6'b0, config_source_tunnel};
+      4'd8:    register_value = {32'b0, config_refused};
       default: register_value = {43'b0, bist_fail_map};
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      now           <= '0;
-      probe_enable  <= 1'b0;
-      counter_drops <= '0;
-      delay_drops   <= '0;
-      probes_sent   <= '0;
+      now                  <= '0;
+      probe_enable         <= 1'b0;
+      counter_drops        <= '0;
+      delay_drops          <= '0;
+      probes_sent          <= '0;
+      config_refused       <= '0;
+      config_source_tunnel <= '0;
+      config_source_enable <= 1'b1;
     end else begin
       now <= now + 32'd1;
 
@@ -257,18 +267,28 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
       if (probe_sent) begin
         probes_sent <= probes_sent + 32'd1;
       end
+      if (config_refusal && config_refused != '1) begin
+        config_refused <= config_refused + 32'd1;
+      end
 
       if (register_write) begin
-        case (index[2:0])
-          3'd1: begin
+        case (index[3:0])
+          4'd1: begin
             probe_enable <= head.data[0];
           end
-          3'd3: begin
+          4'd3: begin
             counter_drops <= head.data[31:0];
             delay_drops   <= head.data[63:32];
           end
-          default: begin
+          4'd5: begin
             probes_sent <= head.data[31:0];
+          end
+          4'd7: begin
+            config_source_tunnel <= head.data[9:0];
+            config_source_enable <= head.data[16];
+          end
+          default: begin
+            config_refused <= head.data[31:0];
           end
         endcase
       end

@@ -24,11 +24,13 @@ module rfo_label_scan
   input  logic [MAX_LABEL_OFFSET:0] p0_select,
   input  logic [7:0]   p0_coarse,
   input  logic [6:0]   p0_fine,
+  input  logic         p0_refused,
   input  logic [1:0]   ctr_cmd_op,
   input  logic [10:0]  ctr_cmd_index,
   input  logic [63:0]  ctr_cmd_wdata,
   // counter access in P1
   output logic         p1_valid,
+  output logic         p1_refused,
   output logic         p1_command,
   output logic [1:0]   p1_op,
   output logic [10:0]  p1_index,
@@ -82,6 +84,7 @@ module rfo_label_scan
   logic [LABELS-1:0]          label_long;
   logic [LABELS-1:0]          label_first;
   logic                       head_config;
+  logic                       head_accepted;
 
   assign head_bytes  = p0_data;
 
@@ -126,6 +129,9 @@ module rfo_label_scan
 
   assign head_config = p0_first & (|(label_config & label_long & label_first));
 
+  // A refused configuration packet goes on as data and is counted
+  assign head_accepted = head_config & ~p0_refused;
+
   // ==========================================================================
   // P1 registers
   // ==========================================================================
@@ -156,6 +162,7 @@ module rfo_label_scan
       p1_last       <= 1'b0;
       p1_config     <= 1'b0;
       p1_valid      <= 1'b0;
+      p1_refused    <= 1'b0;
     end else begin
       p1_slot       <= p0_admit;
       p1_beat       <= p0_beat;
@@ -165,8 +172,9 @@ module rfo_label_scan
       p1_gen_second <= p0_gen_second;
       p1_first      <= p0_beat & p0_first;
       p1_last       <= p0_beat & p0_last;
-      p1_config     <= p0_beat & head_config;
-      p1_valid      <= p0_command | (p0_beat & p0_first & ~head_config);
+      p1_config     <= p0_beat & head_accepted;
+      p1_valid      <= p0_command | (p0_beat & p0_first & ~head_accepted);
+      p1_refused    <= p0_beat & head_config & p0_refused;
     end
   end
 

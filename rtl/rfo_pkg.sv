@@ -92,6 +92,8 @@ package rfo_pkg;
   localparam logic [23:0] REG_NOW           = 24'd4;
   localparam logic [23:0] REG_PROBES_SENT   = 24'd5;
   localparam logic [23:0] REG_BIST_FAIL_MAP = 24'd6;
+  localparam logic [23:0] REG_CONFIG_SOURCE = 24'd7;
+  localparam logic [23:0] REG_CONFIG_REFUSED = 24'd8;
 
   localparam logic [47:0] ID_PREFIX = 48'h5246_4F41_0000;
 

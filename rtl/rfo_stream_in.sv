@@ -16,6 +16,9 @@ module rfo_stream_in
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
   input  logic [63:0]  tod_q,
+  // configuration source
+  input  logic [9:0]   config_source_tunnel,
+  input  logic         config_source_enable,
   // admission
   input  logic         admit_ok,
   // counter commands
@@ -45,7 +48,8 @@ module rfo_stream_in
   output logic [63:0]  p0_rx,
   output logic [MAX_LABEL_OFFSET:0] p0_select,
   output logic [7:0]   p0_coarse,
-  output logic [6:0]   p0_fine
+  output logic [6:0]   p0_fine,
+  output logic         p0_refused
 );
 
   // ==========================================================================
@@ -100,6 +104,25 @@ module rfo_stream_in
     end
   end
 
+  // Configuration source filter. The copy of the register follows it one
+  // cycle late, and the refusal is decided with the copy in the acceptance
+  // cycle, so a packet keeps its decision however long it waits.
+  logic [9:0] source_tunnel;
+  logic       source_enable;
+  logic       store_refused;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_tunnel <= '0;
+      source_enable <= 1'b1;
+    end else begin
+      source_tunnel <= config_source_tunnel;
+      source_enable <= config_source_enable;
+    end
+  end
+
+  assign store_refused = source_enable & (s_axis_tuser[TUSER_TUNNEL_LSB +: 10] != source_tunnel);
+
   // ==========================================================================
   // Skid entries
   // ==========================================================================
@@ -118,6 +141,7 @@ module rfo_stream_in
   logic [MAX_LABEL_OFFSET:0] head_select;
   logic [7:0]   head_coarse;
   logic [6:0]   head_fine;
+  logic         head_refused;
 
   logic         spare_valid;
   logic [511:0] spare_data;
@@ -130,6 +154,7 @@ module rfo_stream_in
   logic [MAX_LABEL_OFFSET:0] spare_select;
   logic [7:0]   spare_coarse;
   logic [6:0]   spare_fine;
+  logic         spare_refused;
 
   logic [63:0]  head_stamp;
   logic [63:0]  spare_stamp;
@@ -162,6 +187,7 @@ module rfo_stream_in
       head_select    <= spare_select;
       head_coarse    <= spare_coarse;
       head_fine      <= spare_fine;
+      head_refused   <= spare_refused;
       head_rx        <= spare_stamp;
       head_stamp_due <= 1'b0;
     end else if (head_move) begin
@@ -173,6 +199,7 @@ module rfo_stream_in
       head_select    <= store_select;
       head_coarse    <= store_coarse;
       head_fine      <= store_fine;
+      head_refused   <= store_refused;
       head_rx        <= head_stamp;
       head_stamp_due <= 1'b1;
     end else begin
@@ -193,6 +220,7 @@ module rfo_stream_in
       spare_select    <= store_select;
       spare_coarse    <= store_coarse;
       spare_fine      <= store_fine;
+      spare_refused   <= store_refused;
       spare_rx        <= spare_stamp;
       spare_stamp_due <= 1'b1;
     end else begin
@@ -290,6 +318,7 @@ module rfo_stream_in
   assign p0_select     = head_select;
   assign p0_coarse     = head_coarse;
   assign p0_fine       = head_fine;
+  assign p0_refused    = head_refused;
 
   // ==========================================================================
   // Ready
