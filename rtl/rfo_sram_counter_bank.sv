@@ -23,8 +23,10 @@ module rfo_sram_counter_bank (
   logic        data_select;
   logic        enable_select;
   logic        macro_rd_en;
+  logic        read_clk;
   logic [6:0]  macro_rd_addr;
   logic        macro_wr_en;
+  logic        write_clk;
   logic [6:0]  macro_wr_addr;
   logic [63:0] macro_wr_data;
   logic [63:0] bist_wr_data;
@@ -75,9 +77,27 @@ module rfo_sram_counter_bank (
     .result    (macro_wr_data)
   );
 
+  // Macro clocks
+  // The memory's views charge every edge of both clock pins, so each port is
+  // clocked only in cycles with an access on it, functional or BIST. Scan mode
+  // opens both gates.
+  rfo_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (macro_rd_en),
+    .test_enable (scan_mode),
+    .gated_clk   (read_clk)
+  );
+
+  rfo_clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (macro_wr_en),
+    .test_enable (scan_mode),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (macro_rd_en),
     .raddr_in  (macro_rd_addr),
     .rdata_out (macro_rd_data),

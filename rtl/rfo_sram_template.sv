@@ -22,6 +22,7 @@ module rfo_sram_template (
   logic         enable_select;
   logic         bist_enable;
   logic         macro_ce;
+  logic         macro_clk;
   logic         macro_we;
   logic [5:0]   macro_addr;
   logic [255:0] macro_wdata;
@@ -67,8 +68,18 @@ module rfo_sram_template (
     .result    (macro_wdata)
   );
 
+  // Macro clock
+  // The memory's views charge every clock edge, so the clock runs only in
+  // cycles with an access, functional or BIST. Scan mode opens the gate.
+  rfo_clock_gate u_macro_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_mode),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),
