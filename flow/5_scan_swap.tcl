@@ -37,6 +37,30 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped to SDFH"
 global_connect
 
+# Test enables of the inferred clock gates
+# Synthesis ties the test enable of the gates that it infers low. Each is
+# joined to scan_mode, as in the gates that the RTL places, so that every
+# gated register shifts and captures in scan mode. A tie cell left without a
+# load goes. The equivalence check holds scan_mode low, which these gates'
+# enables need.
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+    $test_enable disconnect
+    $test_enable connect $scan_mode
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+    }
+    incr joined
+}
+puts "scan: $joined clock gate test enables joined to scan_mode"
+
 set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
 if {$left} {
     error "scan: $left flops have no scan twin"

@@ -53,10 +53,10 @@ model = ["rtl/models/fakeram_256x128.v"]
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "*clockgate*/SE" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the chains stitched during placement"
+reason = "scan flops are swapped in and the chains stitched during placement, and the test enables of the clock gates that synthesis infers are joined to scan_mode there"
 
 # ------------------------------------------------------------------------------
 # Structure
@@ -91,3 +91,12 @@ max    = 163.25
 figure = "core_height_um"
 min    = 261.08
 max    = 261.10
+
+# ------------------------------------------------------------------------------
+# Power, release 1.2
+# ------------------------------------------------------------------------------
+
+# 30% below release 1.1's 190.3 mW on the workload at TT
+[[goal]]
+figure = "power_mw"
+max    = 133.2
