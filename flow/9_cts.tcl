@@ -6,26 +6,6 @@ source flow/load.tcl
 load_stage 8_detail_place {slow fast}
 
 set block [ord::get_db_block]
-set clock_net [$block findNet clk]
-
-# ------------------------------------------------------------------------------
-# Macro clock pins off the tree
-# ------------------------------------------------------------------------------
-
-# The tree builder would give the macros a tree of their own, clocked well
-# before the registers around them. Their clock pins (rclk and wclk of every
-# counter bank, clk of the others) are taken off the clock net here and hung
-# on the register tree once it is built.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach term [$inst getITerms] {
-        if {[$term getNet] ne $clock_net} continue
-        lappend macro_clock_pins $term
-        $term disconnect
-    }
-}
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 
 # ------------------------------------------------------------------------------
 # Tree
@@ -34,6 +14,11 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 # Clock wires are estimated with M5's values in place of the platform's mean
 # of 51 ohm/um, which overstates the tree's delay. LVT buffers keep the
 # insertion delay short.
+#
+# The tree builder balances each gated branch, a macro's included, against the
+# free tree from where global placement left the gate. Moving the register
+# gates to the centre of their sinks first raised the insertion delay by about
+# 40 ps at SS for no less skew, so the gates stay where they are.
 set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
@@ -43,87 +28,58 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
 repair_clock_nets
 
 # ------------------------------------------------------------------------------
-# Macro clock pins on the register tree
+# Gated nets
 # ------------------------------------------------------------------------------
 
+# The tree builder may leave a gate with a few registers and no buffer. Such a
+# gated net gets a buffer at the centre of its sinks, and the gate moves up to
+# the net ahead of the tree buffer that drove it, so that its registers keep
+# the depth of their neighbours.
 proc pin_centre {term} {
     set box [$term getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A leaf behind a clock gate stops with its enable, so it never clocks a macro.
-proc behind_gate {net} {
-    while {$net ne $::clock_net} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return 1 }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} { return 1 }
+proc gated_sinks {gate} {
+    set sinks {}
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$term isInputSignal]} { lappend sinks $term }
     }
-    return 0
+    return $sinks
 }
 
-set leaves {}
+set buffered 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} continue
-    set net [$clock_pin getNet]
-    if {$net eq "NULL" || $net eq $clock_net} continue
-    if {![dict exists $leaves [$net getName]]} {
-        dict set leaves [$net getName] [expr {[behind_gate $net] ? "" : $net}]
-    }
-}
-
-# A macro clock pin loads 25 fF, as much as 40 register clock pins, so the
-# macros are not hung on a leaf net. Each macro gets a buffer of its own,
-# driven from the net ahead of the leaf buffer that serves its nearest
-# register, so that it is clocked with the registers around it. The buffer
-# stands at the macro's pin edge, on the side of that register.
-set free_clock_pins {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set net [dict get $leaves [[$clock_pin getNet] getName]]
-    if {$net eq ""} continue
-    lappend free_clock_pins [list {*}[pin_centre $clock_pin] $net]
-}
-
-set macro_pins_by_inst {}
-foreach term $macro_clock_pins {
-    dict lappend macro_pins_by_inst [$term getInst] $term
-}
-dict for {inst terms} $macro_pins_by_inst {
-    lassign [pin_centre [lindex $terms 0]] x y
-    set best ""
-    set best_distance inf
-    foreach entry $free_clock_pins {
-        lassign $entry pin_x pin_y net
-        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best_x $pin_x
-            set best $net
-        }
-    }
-    set leaf_buffer [[$best getFirstOutput] getInst]
-    set trunk [[$leaf_buffer findITerm A] getNet]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
     set names {}
-    foreach term $terms {
-        $term connect $trunk
-        lappend names [plain_name [$inst getName]]/[[$term getMTerm] getName]
+    set x 0
+    set y 0
+    set tree 0
+    foreach term [gated_sinks $inst] {
+        set master [[$term getInst] getMaster]
+        if {![$master isSequential] && ![$master isBlock]} {
+            set tree 1
+            continue
+        }
+        lappend names [plain_name [[$term getInst] getName]]/[[$term getMTerm] getName]
+        lassign [pin_centre $term] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
     }
-    set side [expr {$best_x < $x ? -2.0 : 2.0}]
-    set location [list [expr {[ord::dbu_to_microns $x] + $side}] [ord::dbu_to_microns $y]]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $names] -location $location \
-        -buffer_name macro_clock -net_name macro_clock
-    puts [format "cts: %-40s %2d pins behind %-24s nearest register %5.1f um" \
-              [plain_name [$inst getName]] [llength $terms] [$trunk getName] [ord::dbu_to_microns $best_distance]]
+    if {$tree || ![llength $names]} continue
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+        set upper [[[$driver getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $names]}]] [ord::dbu_to_microns [expr {$y / [llength $names]}]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $names] -location $location \
+        -buffer_name gated_clock -net_name gated_clock
+    incr buffered
 }
+puts "cts: $buffered gated nets without a buffer given one"
 repair_clock_nets
 
 # ------------------------------------------------------------------------------
