@@ -212,6 +212,38 @@ test-bist-faults: $(BIST_SOURCES)
 	SIMULATE='$(BIST_BENCH)' checks/test_bist_faults.sh $(BIST_FAULTS_DIR)_bad
 
 # ------------------------------------------------------------------------------
+# Power breakdown and workload activity (runs/power.rst)
+# ------------------------------------------------------------------------------
+
+.PHONY: power-breakdown power-activity test-power-breakdown
+
+# The last whole sign-off run and the final netlist of the main line by
+# default. runs/power.rst gives the settings that read release 1.1's run.
+POWER_SIGNOFF  ?= build/signoff/$(DESIGN)
+POWER_NETLIST  ?= $(FLOW)/13_eco.v
+POWER_REVISION ?= worktree
+POWER_NAME     ?= last_signoff
+POWER_DIR      ?= build/power_breakdown
+
+# The sources and the log are left as the shell variables SOURCES and LOG,
+# which the script sets before it runs the command.
+POWER_BENCH := $(call simulate,$$SOURCES,$(CELL_MODELS),$(DESIGN)_tb,+test=workload +period_ns=0.889,$$LOG)
+
+# The power.macro_mw figures are those of the limits at the same revision.
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@if [ "$(POWER_REVISION)" = worktree ]; then cp signoff/$(DESIGN).limits.toml $(POWER_DIR)/limits.toml; \
+	else git show $(POWER_REVISION):signoff/$(DESIGN).limits.toml > $(POWER_DIR)/limits.toml; fi
+	python3 checks/power_breakdown.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --run $(POWER_NAME) \
+	    --limits $(POWER_DIR)/limits.toml --flop-groups $(POWER_DIR)/flop_groups.tsv > $(POWER_DIR)/breakdown.rst
+
+power-activity:
+	SIMULATE='$(POWER_BENCH)' checks/power_activity.sh $(POWER_DIR) $(POWER_NETLIST) $(POWER_REVISION) $(POWER_SIGNOFF)
+
+test-power-breakdown:
+	checks/test_power_breakdown.sh $(POWER_SIGNOFF) $(POWER_NETLIST)
+
+# ------------------------------------------------------------------------------
 # Release
 # ------------------------------------------------------------------------------
 
@@ -321,6 +353,34 @@ signoff: gds views
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off command and own checks passed"
+
+# ------------------------------------------------------------------------------
+# Clock tree report
+# ------------------------------------------------------------------------------
+
+# One session a corner. A stage with a SPEF of its own is timed on it, any
+# other on wires estimated from the placement. CLOCK_ACTIVITY, the activity
+# table of a sign-off run of the same layout, adds the clock power at TT.
+CLOCK_STAGE    ?= $(FINAL_STAGE)
+CLOCK_DIR       = build/clock_report/$(CLOCK_STAGE)
+CLOCK_ACTIVITY ?=
+
+.PHONY: clock-report test-clock-report
+
+clock-report: $(FLOW)/$(CLOCK_STAGE).odb
+	@mkdir -p $(CLOCK_DIR)
+	@spef=$(FLOW)/$(CLOCK_STAGE).spef; test -f $$spef || spef=""; \
+	for corner in slow fast $(if $(CLOCK_ACTIVITY),typical); do \
+	    activity=""; test $$corner = typical && activity=$(CLOCK_ACTIVITY); \
+	    CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef CLOCK_ACTIVITY=$$activity \
+	        CLOCK_REPORT_DIR=$(CLOCK_DIR) FLOW_THREADS=4 \
+	        $(LAYOUT) flow/report_clock_tree.tcl > $(CLOCK_DIR)/$$corner.log 2>&1; status=$$?; \
+	    grep '^clocktree:' $(CLOCK_DIR)/$$corner.log || tail -20 $(CLOCK_DIR)/$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+test-clock-report: $(FLOW)/$(FINAL_STAGE).odb
+	CLOCK_STAGE=$(FINAL_STAGE) LAYOUT="$(LAYOUT)" checks/test_clock_report.sh
 
 # ------------------------------------------------------------------------------
 # Hand-off set
