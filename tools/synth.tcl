@@ -44,11 +44,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 # Register clock gates for groups of 8 bits or more that share an enable, in
-# the side units only. The main path, the port registers and the counter unit,
-# which launches into the macros, keep free clocks. The gates' test enables are
-# tied low here and joined to scan_mode when the scan flops are swapped in.
+# the side units and for the command field of the label scanner and the
+# answer window of the merge, which load once a configuration packet or an
+# answer. The main path, the port registers and the counter unit, which
+# launches into the macros, keep free clocks. The gates' test enables are tied
+# low here and joined to scan_mode when the scan flops are swapped in.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 \
-    u_config u_probe_gen u_delay_unit u_result_store u_memories
+    u_config u_probe_gen u_delay_unit u_result_store u_memories \
+    u_label_scan/command_field u_merge/window
 
 read_rtl -top readfield_oam {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
