@@ -448,13 +448,36 @@ Three March C- controllers (``rfo_march_ctrl``) and one control unit
 (``rfo_bist_control``) stand inside ``rfo_memories``, each controller beside
 its macro group. Section 8 describes them.
 
-3.15 Clock-gate wrapper
------------------------
+3.15 Clock gates
+----------------
 
 ``rfo_clock_gate`` wraps the ASAP7 integrated clock gate ``ICGx1_ASAP7_75t_R``
-(pins CLK, ENA, SE and GCLK). Its test enable is ``scan_mode``, and every gated
-clock runs in test mode. Every clock gate in the design is an instance of this
-wrapper.
+(pins CLK, ENA, SE and GCLK). Every clock gate that the RTL places is an
+instance of this wrapper, with its test enable on ``scan_mode``.
+
+In release 1.2 every macro clock pin is driven by a gate in its wrapper
+(``u_read_clock_gate`` and ``u_write_clock_gate`` of a counter bank,
+``u_macro_clock_gate`` of the other macros). The gate's enable is the access
+enable that leaves the collar mux, so functional and BIST accesses both clock
+the memory, and the memory sees no edge in a cycle without an access. The
+gates drive ``rclk`` from the read enable, ``wclk`` from the write enable and
+a single-port macro's ``clk`` from its chip enable. A macro's outputs hold
+their last read data while its clock is stopped, as they do in a cycle without
+an enable, so no function changes.
+
+Synthesis also turns register load enables into clock gates of the same cell,
+for groups of 8 bits or more that share an enable, in the configuration unit,
+the probe generator, the delay unit, the result store and the BIST
+controllers. Every reset that a register uses is part of its gate's enable.
+The main path from stream in to stream out, the counter unit and the port
+registers keep free clocks, because they load in nearly every cycle under
+traffic and the port budgets and the macros' clock balance rest on their
+clock arrival. Synthesis ties these gates' test enables low, and the scan
+insertion joins them to ``scan_mode``.
+
+``scan_mode`` opens every gate, so every register and macro is clocked in
+shift and capture. The gates' enables are therefore not exercised by scan.
+They are tested by simulation, and functional mode times them.
 
 4 Memories
 ==========
@@ -494,7 +517,8 @@ macros. A read and a write of one word on the same edge return the old word.
 
 The block has one clock, ``clk``, at 889 ps in functional and BIST modes and
 4.0 ns in shift mode. Every register, both ports of every counter bank
-(``rclk`` and ``wclk``) and the clock of every other macro run on it.
+(``rclk`` and ``wclk``) and the clock of every other macro run on it, the
+macros and some register groups behind clock gates (Section 3.15).
 ``tod_time`` is synchronous to ``clk``, so the block has no clock-domain
 crossing and no synchronizer.
 
