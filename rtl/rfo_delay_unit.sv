@@ -50,13 +50,18 @@ module rfo_delay_unit (
     end
   end
 
+  // Each stage's data loads only with the valid bit that enters the stage, so
+  // its clock gate stays shut between responses. Nothing reads stage data
+  // while its valid bit is low.
   always_ff @(posedge clk) begin
-    s1_drop      <= bist_busy;
-    s1_session   <= dly_session;
-    s1_seconds_a <= $signed({1'b0, dly_t4[63:32]}) - $signed({1'b0, dly_t1[63:32]});
-    s1_seconds_b <= $signed({1'b0, dly_t2[63:32]}) - $signed({1'b0, dly_t3[63:32]});
-    s1_nanos_a   <= $signed({1'b0, dly_t4[31:0]}) - $signed({1'b0, dly_t1[31:0]});
-    s1_nanos_b   <= $signed({1'b0, dly_t2[31:0]}) - $signed({1'b0, dly_t3[31:0]});
+    if (dly_valid) begin
+      s1_drop      <= bist_busy;
+      s1_session   <= dly_session;
+      s1_seconds_a <= $signed({1'b0, dly_t4[63:32]}) - $signed({1'b0, dly_t1[63:32]});
+      s1_seconds_b <= $signed({1'b0, dly_t2[63:32]}) - $signed({1'b0, dly_t3[63:32]});
+      s1_nanos_a   <= $signed({1'b0, dly_t4[31:0]}) - $signed({1'b0, dly_t1[31:0]});
+      s1_nanos_b   <= $signed({1'b0, dly_t2[31:0]}) - $signed({1'b0, dly_t3[31:0]});
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -78,10 +83,12 @@ module rfo_delay_unit (
   end
 
   always_ff @(posedge clk) begin
-    s2_drop    <= s1_drop;
-    s2_session <= s1_session;
-    s2_seconds <= 34'(s1_seconds_a) + 34'(s1_seconds_b);
-    s2_nanos   <= 34'(s1_nanos_a) + 34'(s1_nanos_b);
+    if (s1_valid) begin
+      s2_drop    <= s1_drop;
+      s2_session <= s1_session;
+      s2_seconds <= 34'(s1_seconds_a) + 34'(s1_seconds_b);
+      s2_nanos   <= 34'(s1_nanos_a) + 34'(s1_nanos_b);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -164,10 +171,12 @@ module rfo_delay_unit (
   end
 
   always_ff @(posedge clk) begin
-    s3_drop    <= s2_drop;
-    s3_session <= s2_session;
-    s3_sum     <= level5[0];
-    s3_carry   <= level5[1];
+    if (s2_valid) begin
+      s3_drop    <= s2_drop;
+      s3_session <= s2_session;
+      s3_sum     <= level5[0];
+      s3_carry   <= level5[1];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -194,11 +203,13 @@ module rfo_delay_unit (
   end
 
   always_ff @(posedge clk) begin
-    s4_drop       <= s3_drop;
-    s4_session    <= s3_session;
-    s4_low        <= (LOW + 1)'(s3_sum[LOW-1:0]) + (LOW + 1)'(s3_carry[LOW-1:0]);
-    s4_sum_high   <= s3_sum[WIDTH-1:LOW];
-    s4_carry_high <= s3_carry[WIDTH-1:LOW];
+    if (s3_valid) begin
+      s4_drop       <= s3_drop;
+      s4_session    <= s3_session;
+      s4_low        <= (LOW + 1)'(s3_sum[LOW-1:0]) + (LOW + 1)'(s3_carry[LOW-1:0]);
+      s4_sum_high   <= s3_sum[WIDTH-1:LOW];
+      s4_carry_high <= s3_carry[WIDTH-1:LOW];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -219,9 +230,11 @@ module rfo_delay_unit (
   end
 
   always_ff @(posedge clk) begin
-    s5_drop    <= s4_drop;
-    s5_session <= s4_session;
-    s5_delay   <= {s4_sum_high + s4_carry_high + (WIDTH - LOW)'(s4_low[LOW]), s4_low[LOW-1:0]};
+    if (s4_valid) begin
+      s5_drop    <= s4_drop;
+      s5_session <= s4_session;
+      s5_delay   <= {s4_sum_high + s4_carry_high + (WIDTH - LOW)'(s4_low[LOW]), s4_low[LOW-1:0]};
+    end
   end
 
   // --------------------------------------------------------------------------

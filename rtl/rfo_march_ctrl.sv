@@ -132,8 +132,12 @@ module rfo_march_ctrl #(
   end
 
   // Address counter
+  // The delayed address takes the enable of the macro-side registers below,
+  // so that they share one clock gate.
   always_ff @(posedge clk) begin
-    previous_address <= address;
+    if (start | busy) begin
+      previous_address <= address;
+    end
 
     if (start & ~busy) begin
       address <= '0;
@@ -157,7 +161,7 @@ module rfo_march_ctrl #(
     if (rst) begin
       read_active  <= '0;
       write_active <= '0;
-    end else begin
+    end else if (busy) begin
       for (int m = 0; m < MACROS; m++) begin
         read_active[m]  <= issue_read & (16'(address) < MACRO_WORDS[m]);
         write_active[m] <= issue_write & (16'(issue_write_address) < MACRO_WORDS[m]);
@@ -165,11 +169,15 @@ module rfo_march_ctrl #(
     end
   end
 
+  // Loaded on the start edge as well, because the collars pass these to the
+  // macros from the first busy cycle on.
   always_ff @(posedge clk) begin
-    read_address  <= address;
-    write_address <= issue_write_address;
-    write_value   <= element_write_value;
-    read_expect   <= element_read_value;
+    if (start | busy) begin
+      read_address  <= address;
+      write_address <= issue_write_address;
+      write_value   <= element_write_value;
+      read_expect   <= element_read_value;
+    end
   end
 
   // Enables are held off in scan mode.
@@ -187,13 +195,15 @@ module rfo_march_ctrl #(
   always_ff @(posedge clk) begin
     if (rst) begin
       check <= '0;
-    end else begin
+    end else if (busy) begin
       check <= read_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    check_expect <= read_expect;
+    if (busy) begin
+      check_expect <= read_expect;
+    end
   end
 
   // Per macro compare against solid data
@@ -203,7 +213,7 @@ module rfo_march_ctrl #(
     always_ff @(posedge clk) begin
       if (rst) begin
         mismatch[m] <= 1'b0;
-      end else begin
+      end else if (busy) begin
         mismatch[m] <= check[m] & ~scan_mode & (|(read_data[m][BITS-1:0] ^ {BITS{check_expect}}));
       end
     end
@@ -215,7 +225,7 @@ module rfo_march_ctrl #(
       fail_map <= '0;
     end else if (start & ~busy) begin
       fail_map <= '0;
-    end else begin
+    end else if (busy) begin
       fail_map <= fail_map | mismatch;
     end
   end

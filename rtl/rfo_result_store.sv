@@ -104,6 +104,8 @@ module rfo_result_store (
     end
   end
 
+  // No load enable here. The macro address and write data come from s2 in
+  // idle cycles too, so holding these would change the macro pins.
   always_ff @(posedge clk) begin
     s1_command <= start_command;
     s1_index   <= start_command ? rs_cmd_index : upd_session;
@@ -122,7 +124,8 @@ module rfo_result_store (
 
   // A read in cycle k misses a write in k+1, the write of the access just
   // ahead (or a fill word). That write is kept for one cycle and replaces
-  // the read data when the index matches.
+  // the read data when the index matches. Index and entry load only with a
+  // write, because the compare ignores them while last_write_valid is low.
   logic         last_write_valid;
   logic [7:0]   last_write_index;
   logic [127:0] last_write_entry;
@@ -137,8 +140,10 @@ module rfo_result_store (
   end
 
   always_ff @(posedge clk) begin
-    last_write_index <= res_addr;
-    last_write_entry <= res_wdata;
+    if (res_en && res_we) begin
+      last_write_index <= res_addr;
+      last_write_entry <= res_wdata;
+    end
   end
 
   assign old_entry = (last_write_valid && last_write_index == s2_index) ? last_write_entry : s2_entry;
