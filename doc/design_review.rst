@@ -296,3 +296,83 @@ beat whatever its class, that a refused packet is classed as data in P2 and
 counted through ``p1_valid``, that a packet with a label offset above 24 is
 never refused, and that the compare is one register-to-register step beside
 the 41-bit match.
+
+3 Review of the power recovery
+==============================
+
+The power recovery of release 1.2 (Sections 3.15 and 5) was reviewed before
+design work by one reviewer who had the requirements, the plan, the
+specification, the datasheet and the run records of releases 1.0 and 1.1. The
+findings are listed below, numbered on from R21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R22
+     - The command's power on the workload at TT charges 151.6 mW of release
+       1.0's 190.1 mW to the macros. 37 mW of it is the fixed figure of the
+       limits, and the memory views charge 1.345 pJ on every edge of each of
+       the 37 clock pins with no enable condition, about 115 mW. Memory
+       enables alone save nothing in that figure.
+     - high
+     - Every macro clock pin behind a clock gate in its wrapper, enabled by
+       the access enable after the collar mux (Section 3.15). The breakdown
+       was measured first and the target set from it at 133.2 mW. The run
+       record states that the macro saving rests on the platform's views.
+     - The power breakdown of releases 1.1 and 1.2 by component, unit and
+       macro group (run record of release 1.2), the command's ``power``
+       check and the goal ``power_mw``.
+   * - R23
+     - Gating the stream-in skid entries moves the port registers off the
+       free leaves, gated groups of 8 to 10 registers can be left without a
+       tree, and the tree builder balances gated against free branches only
+       coarsely. Registers that launch into the macros leave the macros'
+       clock balance if gated.
+     - high
+     - Port registers, the P0 to P6 registers and the counter unit stay
+       ungated. The tree builder balances every gated branch, a gated net
+       that it leaves without a buffer gets one with its gate a level
+       higher, and skew is bounded by the released 37.4 ps.
+     - The project's clock tree report at the clock tree stage and after
+       routing, the command's ``clocks`` check and hold at FF in every mode.
+   * - R24
+     - Register gating removes an enable mux for each gated flop, and some
+       3,300 gated flops take the cell area more than one point of
+       utilization below the 52% that the floorplan check holds in the
+       frozen core.
+     - medium
+     - A trial synthesis with the gates first. The outline stays, the check
+       keeps its bar, and a miss would be listed with its figure, with no
+       logic added.
+     - The trial synthesis record, and the floorplan check on the release
+       1.2 floorplan.
+   * - R25
+     - A gate's test enable on ``scan_en`` would contradict the clock-gate
+       wrapper's definition and give every gate a ``scan_en`` path that no
+       mode times.
+     - low
+     - Test enables stay on ``scan_mode``, the inferred gates' too, and
+       Section 3.15 states that the gates' enables are not exercised by
+       scan.
+     - The scan shift simulation through every chain, on the placed and the
+       final netlist.
+   * - R26
+     - With gates in the RTL, "function unchanged" rests on the twelve locked
+       runs alone. Data gating of the counter adder would enter the bypass
+       loop, and a gate enable that names only ``rst`` misses registers on
+       the early reset.
+     - low
+     - The equivalence tool proves the netlist with its gating hints against
+       the RTL, whose registers are release 1.1's but for the added load
+       enables, and the locked testbench judges the rest. No data gating is
+       made, and every reset that a register uses is part of its gate's
+       enable.
+     - ``make equiv`` on the placed netlist, the command's ``equiv`` and
+       ``rtl`` checks, the locked testbench's reset and counters runs, and
+       the four-state run after reset.
