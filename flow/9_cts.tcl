@@ -34,7 +34,7 @@ repair_clock_nets
 # The tree builder may leave a gate with a few registers and no buffer. Such a
 # gated net gets a buffer at the centre of its sinks, and the gate moves up to
 # the net ahead of the tree buffer that drove it, so that its registers keep
-# the depth of their neighbours.
+# the depth of their neighbours. A tree buffer left without a load goes.
 proc pin_centre {term} {
     set box [$term getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -48,9 +48,12 @@ proc gated_sinks {gate} {
     return $sinks
 }
 
-set buffered 0
+set gates {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set buffered 0
+foreach inst $gates {
     set names {}
     set x 0
     set y 0
@@ -68,11 +71,16 @@ foreach inst [$block getInsts] {
     }
     if {$tree || ![llength $names]} continue
     set clock_pin [$inst findITerm CLK]
-    set driver [[$clock_pin getNet] getFirstOutput]
+    set lower [$clock_pin getNet]
+    set driver [$lower getFirstOutput]
     if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
         set upper [[[$driver getInst] findITerm A] getNet]
         $clock_pin disconnect
         $clock_pin connect $upper
+        if {[llength [$lower getITerms]] == 1} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $lower
+        }
     }
     set location [list [ord::dbu_to_microns [expr {$x / [llength $names]}]] [ord::dbu_to_microns [expr {$y / [llength $names]}]]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $names] -location $location \
