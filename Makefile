@@ -354,6 +354,23 @@ signoff: gds views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off command and own checks passed"
 
+# DRC draws beyond the default one. The draw depends on the seed and the die
+# alone. These twelve, picked from the draws of 39 seeds, take 326 of the
+# die's 459 windows with the default one. Each draw runs in a folder of its
+# own, and make -j runs several at once.
+DRC_SEEDS := 37 21 36 29 18 30 25 34 16 8 5 15
+DRC_JOBS  ?= 3
+
+.PHONY: drc-seeds
+drc-seeds: $(foreach seed,$(DRC_SEEDS),drc-seed-$(seed))
+
+drc-seed-%: FORCE
+	@mkdir -p build/signoff
+	signoff run signoff/$(DESIGN).toml --only drc --seed $* -j $(DRC_JOBS) \
+	    --out build/signoff/$(DESIGN).drc_$* > build/signoff/$(DESIGN).drc_$*.log 2>&1 \
+	    || (tail -n 20 build/signoff/$(DESIGN).drc_$*.log; exit 1)
+	@grep -E '^(PASS|FAIL) ' build/signoff/$(DESIGN).drc_$*.log
+
 # ------------------------------------------------------------------------------
 # Clock tree report
 # ------------------------------------------------------------------------------
