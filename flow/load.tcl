@@ -83,23 +83,36 @@ proc repair_design_rules {} {
     }
 }
 
-# Each March C- controller stays in the band of its macro group. Every
-# controller cell outside its band is moved to the band's edge at the same x,
-# ahead of each legalization, because placement and timing repair both pull
-# cells toward the configuration unit in the middle band. Locked cells stay.
+# Each March C- controller stays in the band of its macro group, the rows of
+# its macros and one pin channel above and below. Every controller cell
+# outside its band is moved to the band's edge at the same x, ahead of each
+# legalization, because placement and timing repair both pull cells toward
+# the configuration unit in the middle band. Locked cells stay.
 proc guide_bist_controllers {} {
     set block       [ord::get_db_block]
     set core        [$block getCoreArea]
     set core_bottom [ord::dbu_to_microns [$core yMin]]
     set core_top    [ord::dbu_to_microns [$core yMax]]
-    set north_edge  [expr {$core_top - $::north_band + $::row_height}]
-    set south_edge  [expr {$core_bottom + $::south_band - $::row_height}]
-    set bands       [list u_bist_counters [list $north_edge $core_top] \
-                          u_bist_sessions [list $core_bottom $south_edge] \
-                          u_bist_results  [list $core_bottom $south_edge]]
+    set groups      {u_bist_counters {u_counter_bank_*}
+                     u_bist_sessions {u_session_* u_template_*}
+                     u_bist_results  {u_result}}
 
-    foreach {controller band} $bands {
-        lassign $band low high
+    foreach {controller patterns} $groups {
+        set low  $core_top
+        set high $core_bottom
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set name [plain_name [$inst getName]]
+            foreach pattern $patterns {
+                if {![string match u_memories/$pattern/u_macro $name]} continue
+                set box [$inst getBBox]
+                set low  [expr {min($low, [ord::dbu_to_microns [$box yMin]] - $::pin_channel)}]
+                set high [expr {max($high, [ord::dbu_to_microns [$box yMax]] + $::pin_channel)}]
+            }
+        }
+        set low  [expr {max($low, $core_bottom)}]
+        set high [expr {min($high, $core_top)}]
+
         set moved 0
         foreach inst [$block getInsts] {
             if {![string match u_memories/$controller/* [plain_name [$inst getName]]]} continue
