@@ -12,13 +12,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 scratch=$(mktemp -d "${TMPDIR:-/tmp}/collar_scan.XXXXXX")
 trap 'rm -rf "$scratch"' EXIT
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+sequential=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 run() {
     local folder=$1 mux=$2
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module collar_scan_tb \
         -Mdir "$folder" -o collar_scan_tb \
-        "$mux" "$root/rtl/rfo_sram_counter_bank.sv" "$root/rtl/models/fakeregfile_128x64.v" \
-        "$root/tests/collar/collar_scan_tb.sv" -v "$cells" > "$folder.build.log" 2>&1 || return 2
+        "$mux" "$root/rtl/rfo_clock_gate.sv" "$root/rtl/rfo_sram_counter_bank.sv" "$root/rtl/models/fakeregfile_128x64.v" \
+        "$root/tests/collar/collar_scan_tb.sv" -v "$cells" -v "$sequential" > "$folder.build.log" 2>&1 || { tail -20 "$folder.build.log" >&2; return 2; }
     "$folder/collar_scan_tb" | grep 'collar_scan:'
 }
 
