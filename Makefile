@@ -224,6 +224,9 @@ POWER_NETLIST  ?= $(FLOW)/13_eco.v
 POWER_REVISION ?= worktree
 POWER_NAME     ?= last_signoff
 POWER_DIR      ?= build/power_breakdown
+# The clock slew at which the flops' CLK pin power is computed; the script
+# fails when its figure leaves the timer's by more than it allows on any flop.
+POWER_CLOCK_SLEW_PS ?= 25
 
 # The sources and the log are left as the shell variables SOURCES and LOG,
 # which the script sets before it runs the command.
@@ -235,7 +238,7 @@ power-breakdown:
 	@if [ "$(POWER_REVISION)" = worktree ]; then cp signoff/$(DESIGN).limits.toml $(POWER_DIR)/limits.toml; \
 	else git show $(POWER_REVISION):signoff/$(DESIGN).limits.toml > $(POWER_DIR)/limits.toml; fi
 	python3 checks/power_breakdown.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --run $(POWER_NAME) \
-	    --limits $(POWER_DIR)/limits.toml --flop-groups $(POWER_DIR)/flop_groups.tsv > $(POWER_DIR)/breakdown.rst
+	    --clock-slew-ps $(POWER_CLOCK_SLEW_PS) --limits $(POWER_DIR)/limits.toml --flop-groups $(POWER_DIR)/flop_groups.tsv > $(POWER_DIR)/breakdown.rst
 
 power-activity:
 	SIMULATE='$(POWER_BENCH)' checks/power_activity.sh $(POWER_DIR) $(POWER_NETLIST) $(POWER_REVISION) $(POWER_SIGNOFF)

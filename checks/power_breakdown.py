@@ -884,12 +884,17 @@ def breakdown(args):
     say(rst_table(["Line", "Part", "Cells or pins", "Internal mW", "Switching mW", "Leakage mW", "Total mW"], table,
                   ["l", "l"] + ["r"] * 5))
     say("")
-    gate_lines = []
-    for gate in sorted(gates):
-        flops = sum(1 for _, _, g in gated_flops if g == gate)
-        gate_lines.append(f"{gate} ({flops} flops)")
+    # Gates and the flops behind them, by the unit that holds the gate
+    by_unit = {}
+    for gate in gates:
+        unit = "/".join(gate.split("/")[:2]) if gate.startswith("u_memories/") else gate.split("/")[0]
+        by_unit.setdefault(unit, [0, 0])[0] += 1
+    for _, _, gate in gated_flops:
+        unit = "/".join(gate.split("/")[:2]) if gate.startswith("u_memories/") else gate.split("/")[0]
+        by_unit.setdefault(unit, [0, 0])[1] += 1
+    gate_lines = [f"{unit} {count[0]} ({count[1]:,} flops)" for unit, count in sorted(by_unit.items())]
     clock_density = activity.get("clk", (0, 0))[0]
-    say(f"The {len(gates)} clock gates all lie in u_stream_out: {', '.join(gate_lines)}. The flops behind them draw "
+    say(f"The {len(gates)} clock gates lie in these units, with the flops behind them: {'; '.join(gate_lines)}. A macro gate drives a macro clock pin and no flop. The flops behind the gates draw "
         f"{mw(gated_clock_w)} mW at their CLK pins, because their clocks run only in cycles that load them. "
         f"D5 is computed from the SEQ Liberty of each flop's cell (its CLK internal_power groups for VDD and VSS "
         f"with their when conditions on D, SE, SI and QN) at a clock slew of {args.clock_slew_ps:g} ps with the duties "
