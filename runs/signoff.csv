@@ -8,11 +8,11 @@ readfield_oam,core_area_um2,42620.9
 readfield_oam,die_area_um2,43542.1
 readfield_oam,excepted_endpoints,679
 readfield_oam,exceptions,23
-readfield_oam,hold_slack_ns,0.00625
+readfield_oam,hold_slack_ns,0.004772
 readfield_oam,max_delays_ns,4.889
 readfield_oam,period_ns,0.889
-readfield_oam,power_mw,74.319
-readfield_oam,setup_slack_ns,0.03495
+readfield_oam,power_mw,73.8892
+readfield_oam,setup_slack_ns,0.072201
 readfield_oam,synth_cells,61667
 readfield_oam,timed_endpoints,117607
 readfield_oam,wire_length_um,711745
