@@ -30,6 +30,7 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 ``config_source_a``    ECO sign-off      +17.9     0       +7.2      0 (adjusted)       0     23,197
 ``release_1_1``        ECO sign-off      +20.2     0       +6.0      0 (adjusted)       0     23,199
 ``release_1_1b``       ECO sign-off      +20.2     0       +6.0      0 (adjusted)       0     23,199
+``release_1_2``        sign-off, GDS     +72.2     0       +4.8      0 (adjusted)       0     23,152
 =====================  ================  ========  ======  ========  =================  ====  ==========
 
 The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
@@ -72,3 +73,12 @@ release 1.1 from a clean checkout, and ``release_1_1b`` the second ``make
 signoff`` from a clean checkout, in which both configurations and every own
 check passed. Their record is ``eco_config_source.rst``, and their DRC count
 covers the default draw and the seeds listed there.
+
+``release_1_2`` is ``make signoff`` in a clean checkout of commit 64bc5ce,
+release 1.2 with the macro and register clock gates. Every check of the
+command but the record check passed, and every own check passed; the record
+was renewed by a run of the figure checks with ``--record`` on the same layout.
+Its power is 73.9 mW at TT on the workload. Its area is the command's cell
+area (12,734 um2) with the macros' 10,418 um2 (release 1.0: 23,106 less 12,688). Its record
+is ``power.rst``, Section 4, and its DRC count covers the default draw and
+seeds 37 and 21.
