@@ -211,6 +211,8 @@ module readfield_oam #(
   // BIST
   logic         bist_cfg_start;
   logic [2:0]   bist_cfg_mask;
+  logic         bist_config_idle;
+  logic         bist_pin_hold;
   logic [2:0]   bist_busy;
   logic [2:0]   bist_status_done;
   logic [2:0]   bist_status_fail;
@@ -508,6 +510,8 @@ module readfield_oam #(
     .probe_sent     (probe_sent),
     .bist_cfg_start (bist_cfg_start),
     .bist_cfg_mask  (bist_cfg_mask),
+    .bist_pin_hold  (bist_pin_hold),
+    .bist_config_idle (bist_config_idle),
     .bist_busy      (bist_busy),
     .bist_done      (bist_status_done),
     .bist_fail      (bist_status_fail),
@@ -607,6 +611,8 @@ module readfield_oam #(
     .probe_enable   (probe_enable),
     .bist_cfg_start (bist_cfg_start),
     .bist_cfg_mask  (bist_cfg_mask),
+    .bist_config_idle (bist_config_idle),
+    .bist_pin_hold  (bist_pin_hold),
     .bist_busy      (bist_busy),
     .bist_done      (bist_status_done),
     .bist_fail      (bist_status_fail),

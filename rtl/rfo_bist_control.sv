@@ -13,6 +13,8 @@ module rfo_bist_control (
   input  logic [2:0] controller_busy,
   input  logic [2:0] controller_done,
   input  logic [2:0] controller_fail,
+  input  logic       config_idle,
+  output logic       pin_hold,
   output logic [2:0] controller_start,
   output logic       bist_done_pin,
   output logic       bist_fail_pin
@@ -21,6 +23,8 @@ module rfo_bist_control (
   logic       mode_pin;
   logic       start_pin;
   logic       start_pin_previous;
+  logic       pin_edge;
+  logic       pin_waiting;
   logic       pin_request;
   logic [2:0] config_request;
   logic       any_busy;
@@ -35,14 +39,27 @@ module rfo_bist_control (
   end
 
   // Start requests
+  // A pin start waits while a configuration command accesses a memory, so
+  // that the command's access never meets the run. From the edge to the
+  // start, pin_hold answers new memory commands BUSY and refuses BIST_START.
   assign any_busy       = |controller_busy;
-  assign pin_request    = mode_pin & start_pin & ~start_pin_previous & ~probe_enable;
+  assign pin_edge       = start_pin & ~start_pin_previous;
+  assign pin_request    = mode_pin & (pin_edge | pin_waiting) & ~probe_enable & ~any_busy;
+  assign pin_hold       = pin_request;
   assign config_request = (bist_cfg_mask == 3'b000) ? 3'b111 : bist_cfg_mask;
 
   always_comb begin
     controller_start = 3'b000;
     if (!any_busy) begin
-      controller_start = ({3{pin_request}} | ({3{bist_cfg_start}} & config_request));
+      controller_start = ({3{pin_request & config_idle}} | ({3{bist_cfg_start}} & config_request));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_waiting <= 1'b0;
+    end else begin
+      pin_waiting <= pin_request & ~config_idle;
     end
   end
 

@@ -46,6 +46,8 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
   input  logic         probe_sent,
   output logic         bist_cfg_start,
   output logic [2:0]   bist_cfg_mask,
+  input  logic         bist_pin_hold,
+  output logic         bist_config_idle,
   input  logic [2:0]   bist_busy,
   input  logic [2:0]   bist_done,
   input  logic [2:0]   bist_fail,
@@ -169,25 +171,25 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
         target      = TARGET_COUNTER;
         supported   = is_read || is_write || is_read_clear || is_fill;
         index_ok    = is_fill || index < 24'd2048;
-        memory_busy = bist_busy[BIST_COUNTERS];
+        memory_busy = bist_busy[BIST_COUNTERS] || bist_pin_hold;
       end
       SPACE_SESSION_A, SPACE_SESSION_B: begin
         target      = TARGET_SESSION;
         supported   = is_read || is_write || is_fill;
         index_ok    = is_fill || index < 24'd256;
-        memory_busy = bist_busy[BIST_SESSIONS];
+        memory_busy = bist_busy[BIST_SESSIONS] || bist_pin_hold;
       end
       SPACE_RESULTS: begin
         target      = TARGET_RESULT;
         supported   = is_read || is_write || is_read_wide || is_write_wide || is_fill;
         index_ok    = is_fill || index < 24'd512;
-        memory_busy = bist_busy[BIST_RESULTS];
+        memory_busy = bist_busy[BIST_RESULTS] || bist_pin_hold;
       end
       SPACE_TEMPLATES: begin
         target      = TARGET_SESSION;
         supported   = is_read_wide || is_write_wide || is_fill;
         index_ok    = is_fill || index < 24'd128;
-        memory_busy = bist_busy[BIST_SESSIONS];
+        memory_busy = bist_busy[BIST_SESSIONS] || bist_pin_hold;
       end
       default: begin
         target = TARGET_NONE;
@@ -201,7 +203,8 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
 
   logic bist_refused;
 
-  assign bist_refused = probe_enable || |bist_busy;
+  // A pin start that is waiting or starting takes the memories first.
+  assign bist_refused = probe_enable || |bist_busy || bist_pin_hold;
 
   always_comb begin
     if (!code_known) begin
@@ -338,6 +341,7 @@ module rfo_config #(parameter int TS_POSITIONS = 4) (
   end
 
   assign command_pop = finish;
+  assign bist_config_idle = run_state == RUN_IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -13,6 +13,8 @@ module rfo_memories
   input  logic               probe_enable,
   input  logic               bist_cfg_start,
   input  logic [2:0]         bist_cfg_mask,
+  input  logic               bist_config_idle,
+  output logic               bist_pin_hold,
   output logic [2:0]         bist_busy,
   output logic [2:0]         bist_done,
   output logic [2:0]         bist_fail,
@@ -79,6 +81,8 @@ module rfo_memories
     .controller_busy  (bist_busy),
     .controller_done  (bist_done),
     .controller_fail  (bist_fail),
+    .config_idle      (bist_config_idle),
+    .pin_hold         (bist_pin_hold),
     .controller_start (bist_start_controller),
     .bist_done_pin    (bist_done_pin),
     .bist_fail_pin    (bist_fail_pin)

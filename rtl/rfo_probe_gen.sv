@@ -200,6 +200,7 @@ module rfo_probe_gen (
   logic        walk_read;
   logic        due;
   logic        write_back;
+  logic        catch_up;
   logic [31:0] next_due;
   logic [7:0]  probe_bytes;
 
@@ -264,12 +265,35 @@ module rfo_probe_gen (
   assign found.label_offset   = word_a[38:33];
 
   logic [31:0] since_due;
+  logic [31:0] since_next;
+  logic        room;
+  logic        far_behind;
 
-  assign since_due  = now - word_b[63:32];
-  assign due        = word_a[0] && since_due < 32'h8000_0000;
-  assign write_back = walk_state == WALK_DECIDE && walk_run && due && count < 3'(PROBE_QUEUE_DEPTH);
-  assign push       = write_back;
-  assign next_due   = word_b[63:32] + word_b[31:0];
+  assign since_due = now - word_b[63:32];
+  assign due       = word_a[0] && since_due < 32'h8000_0000;
+  assign room      = count < 3'(PROBE_QUEUE_DEPTH);
+  assign push      = walk_state == WALK_DECIDE && walk_run && due && room;
+
+  // Schedule write-back
+  // A session that falls 2^31 cycles behind would look scheduled ahead, so a
+  // next_due 2^30 or more behind NOW is written back as NOW - 2^30. With the
+  // queue full such a session is moved up without a probe. Both distances
+  // are formed beside each other, to keep the adders off the macro's write
+  // data in series.
+  assign since_next = now - word_b[63:32] - word_b[31:0];
+  assign far_behind = push ? since_next[31:30] == 2'b01 : since_due[31:30] == 2'b01;
+  assign catch_up   = walk_state == WALK_DECIDE && walk_run && due && !room && far_behind;
+  assign write_back = push || catch_up;
+
+  always_comb begin
+    if (far_behind) begin
+      next_due = now - 32'h4000_0000;
+    end else if (push) begin
+      next_due = word_b[63:32] + word_b[31:0];
+    end else begin
+      next_due = word_b[63:32];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Configuration access
