@@ -6,13 +6,11 @@ set clock_period 4000
 
 # Test mode puts the collars on their bypass and the clock gates open.
 set_case_analysis 1 [get_ports scan_mode]
-# Every flop shifts from its scan input.
-set_case_analysis 1 [get_ports scan_en]
 # The BIST controllers stay idle while the chains shift.
 set_case_analysis 0 [get_ports bist_mode]
-# While the chains shift, every flop loads its scan input and the collars hold
-# the macros, so no check sees the stream, time of day, reset or BIST inputs.
-# They are held low for the timer.
+# The tester holds the stream, time of day, reset and BIST inputs steady in
+# shift and capture, and the collars hold the macros, so they are held low for
+# the timer and carry no budget in this mode.
 set_case_analysis 0 [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
 # Ready from the traffic manager is held low alike.
 set_case_analysis 0 [get_ports m_axis_tready]
@@ -31,6 +29,10 @@ source constraints/readfield_oam.sdc
 
 set_input_delay  {*}$outside -max 1000 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0    [get_ports scan_in*]
+# The tester switches scan_en between shift and capture, so it is left free
+# and carries the budget of the scan inputs to every scan flop's SE pin.
+set_input_delay  {*}$outside -max 1000 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0    [get_ports scan_en]
 set_output_delay {*}$outside -max 1000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 
