@@ -251,6 +251,12 @@ when (NOW - next_due) mod 2^32 is below 2^31. A due session queues a probe
 (queue depth 4) and writes next_due + interval back to word B. When the queue
 is full the session is left unchanged and is examined again on the next walk.
 
+A queued probe keeps the session fields that the walk read. It is sent even if
+its session is written or CONTROL bit 0 is cleared after it was queued. A run
+of the session and template BIST discards the queued probes that have not
+started. When more probes are due than the output can carry, the choice of
+which due sessions are served first is free.
+
 A probe is a packet of ``length`` bytes. Its first 64 bytes are the template,
 the rest are zero. The block writes the session number into byte *m* + 11 and
 TX into TS1 (bytes *m* + 12 to *m* + 19). Bytes at or beyond ``length`` are
@@ -314,13 +320,14 @@ Code   Name          Action
                      result entry
 0x03   READ_CLEAR    Counter words only: read and set to zero in one step
 0x04   READ_WIDE     Read a template half (256 bits) or a result entry
-                     (128 bits, in wide bits 127:0)
+                     (128 bits, in wide bits 127:0, the half bit is ignored)
 0x05   WRITE_WIDE    Write a template half, or a result entry from wide 127:0
+                     (the half bit is ignored)
 0x06   FILL          Write zero to every word of the memory that the address
                      space names (the index is ignored)
 0x07   BIST_START    Start March C- on the controllers in data bits 2:0
                      (bit 0 counters, bit 1 sessions and templates, bit 2
-                     results; zero means all three)
+                     results; zero means all three). The address is ignored.
 =====  ============  ===========================================================
 
 6.3 Address map
@@ -340,7 +347,8 @@ Space    Contents              Index
 =======  ====================  ==========================================
 
 An index beyond a space's size, or a command that its space does not support,
-gives status BAD_ADDRESS and changes nothing.
+gives status BAD_ADDRESS and changes nothing. BAD_ADDRESS takes precedence over
+BUSY.
 
 6.4 Registers
 -------------
@@ -352,13 +360,18 @@ BAD_ADDRESS.
 Index   Name            Type  Description
 ======  ==============  ====  =====================================================
 0       ID              RO    0x5246_4F41_0000_00nn, nn = TS_POSITIONS
-1       CONTROL         RW    Bit 0 enables the probe generator; reset value 0
+1       CONTROL         RW    Bit 0 enables the probe generator, other bits read
+                              0; reset value 0
 2       BIST_STATUS     RO    Bits 2:0 busy, 6:4 done, 10:8 fail, by controller
                               (bit order as in BIST_START)
 3       DROPPED         RW    Bits 31:0 counter updates dropped during BIST,
-                              63:32 delay responses dropped; a write sets it
-4       NOW             RO    Cycle count since reset, 32 bits
-5       PROBES_SENT     RW    Probes sent since reset, 32 bits; a write sets it
+                              63:32 delay responses dropped, each half saturating
+                              at 0xFFFF_FFFF; a write sets it
+4       NOW             RO    Cycle count since reset, 32 bits, 0 in cycle *n* + 2
+                              of Section 9. A READ returns the value of the cycle
+                              in which the command starts (6.6).
+5       PROBES_SENT     RW    Probes sent since reset, 32 bits, wrapping; a write
+                              sets it
 6       BIST_FAIL_MAP   RO    One fail bit per macro, bits 20:0 (Section 10)
 7       CONFIG_SOURCE   RW    Bits 9:0 tunnel, bit 16 enable (4.1, rule 7), other
                               bits read 0; reset value 0x0000_0000_0001_0000
@@ -386,11 +399,15 @@ Bytes           Field       Value
 3               reserved    Zero
 4 to 7          address     From the command
 8 to 15         data        READ and READ_CLEAR: the value read (for READ_CLEAR, the
-                            value before the clear). WRITE: the data written.
-                            BIST_START: BIST_STATUS after the command. Otherwise zero.
+                            value before the clear). WRITE: the command's data, as
+                            sent. BIST_START: BIST_STATUS after the command.
+                            Otherwise zero.
 16 to 47        wide        READ_WIDE: the value read. Otherwise zero.
 48 to 63        reserved    Zero
 ==============  ==========  ============================================================
+
+An answer with a status other than OK carries zero data and wide, except a
+refused BIST_START, which carries BIST_STATUS.
 
 6.6 Ordering and queues
 -----------------------
@@ -472,11 +489,20 @@ bit 0 set
 Configuration access to a memory under BIST        Answered BUSY, nothing changed
 Counter update while the counter BIST runs         Dropped and counted in DROPPED; loss and
                                                    combined queries get C2 = 0
+Delay response pending when a result BIST starts   Dropped and counted in DROPPED, or applied to
+                                                   its entry after the run ends, which one is
+                                                   free
+WRITE of DROPPED and a drop                        Overwritten if the dropped packet's last beat
+                                                   was accepted more than 6 cycles before cycle
+                                                   *a* of the command (6.6) while
+                                                   ``m_axis_tready`` is high; otherwise
+                                                   overwritten or counted after the write, which
+                                                   one is free
 WRITE of CONFIG_SOURCE and a configuration packet  Decided with the old value if its first beat
                                                    is accepted up to cycle *s* + 1 of the WRITE's
                                                    start, with the new value from *s* + 2 (6.6)
-WRITE of CONFIG_SOURCE that moves the filter away  Answered as usual (status OK, the data
-from the command's own tunnel                      written)
+WRITE of CONFIG_SOURCE that moves the filter away  Answered as usual (status OK, the
+from the command's own tunnel                      command's data)
 WRITE of CONFIG_SOURCE and commands already        They run, because each packet was decided when
 queued                                             its first beat was accepted
 READ of CONFIG_REFUSED and a refusal               Counted if the refused packet was accepted
@@ -540,7 +566,8 @@ ends is accepted in cycle *n* + 3.
 A reset clears all control state: the pipeline, the queues, CONTROL,
 BIST_STATUS, BIST_FAIL_MAP, DROPPED, NOW, PROBES_SENT and CONFIG_REFUSED. It
 sets CONFIG_SOURCE to its reset value, so the filter is on for tunnel 0.
-Memory contents are kept.
+Memory contents are kept. Whether a packet inside the block at a reset was
+counted, and whether a command already running took effect, is free.
 
 The filter already holds for a first beat accepted in cycle *n* + 3. A
 BIST_START from a tunnel other than 0 accepted in that cycle is refused. It is

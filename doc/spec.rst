@@ -258,11 +258,11 @@ every packet whose first beat was accepted before the command packet's last
 beat, and also every packet admitted while the command waited in the queue.
 With empty queues that wait ends within 8 cycles of the command packet's last
 beat. READ returns the word and writes nothing, READ_CLEAR returns the word and
-writes zero, and WRITE returns the old word and writes the new one. The word is
-returned in P4, three cycles after the slot entered P1. Because a command slot
-goes through the same bypass, a command admitted in the cycle after a packet's
-slot sees that packet's count, and no count is lost or taken twice across a
-READ_CLEAR.
+writes zero, and WRITE writes the new word without returning the old one in its
+answer. The word is returned in P4, three cycles after the slot entered P1.
+Because a command slot goes through the same bypass, a command admitted in the
+cycle after a packet's slot sees that packet's count, and no count is lost or
+taken twice across a READ_CLEAR.
 
 While the counter BIST runs, updates are dropped and counted in DROPPED, CV is
 zero and commands are answered BUSY by the configuration unit.
@@ -628,7 +628,8 @@ March C- makes 10 accesses to each word. A 1RW macro takes one access a cycle,
 so a controller needs 10 *N* cycles for *N* words, plus a few cycles at each of
 the six element turns. The controllers run in parallel, and a run takes about
 10 x 256 = 2,560 cycles, set by the session and result macros. The counter
-banks need 1,280 cycles and the templates 640. The limit is 20,000 cycles.
+banks, which take a read and a write in one cycle, need about 780 cycles, and
+the templates 640. The limit is 20,000 cycles.
 
 9 Scan
 ======
