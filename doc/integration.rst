@@ -276,7 +276,7 @@ func   889 ps  ``rst_n``                                              in    445 
 bist   889 ps  every port budgeted in func                            both  as func
 bist   889 ps  ``bist_start``                                         in    445 ps
 bist   889 ps  ``bist_done``, ``bist_fail``                           out   445 ps
-shift  4.0 ns  ``scan_in``                                            in    1,000 ps
+shift  4.0 ns  ``scan_in``, ``scan_en``                               in    1,000 ps
 shift  4.0 ns  ``scan_out``                                           out   1,000 ps
 =====  ======  =====================================================  ====  ==========
 
@@ -366,12 +366,14 @@ Mode   Period  ``scan_mode``  ``scan_en``  ``bist_mode``  Other pins held
 =====  ======  =============  ===========  =============  ==================================
 func   889 ps  0              0            0              ``bist_start`` and ``scan_in`` low
 bist   889 ps  0              0            1              ``scan_in`` low
-shift  4.0 ns  1              1            0              ``bist_start``, ``s_axis_*``,
+shift  4.0 ns  1              switched     0              ``bist_start``, ``s_axis_*``,
                                                           ``m_axis_tready`` and
                                                           ``tod_time`` low, ``rst_n`` high
 =====  ======  =============  ===========  =============  ==================================
 
-The stream runs in BIST mode as in the functional mode. With ``scan_mode``
+In shift mode ``scan_en`` is high while the chains shift and low in the
+capture cycles between shifts. The stream runs in BIST mode as in the
+functional mode. With ``scan_mode``
 high every clock gate is open and every macro is disabled behind its collar
 (Readfield-OAM Interface Datasheet, Section 11).
 
@@ -397,8 +399,11 @@ A shift runs as follows.
    holds flops.
 4. Set ``scan_en`` low for the capture cycles, with ``scan_mode`` still high.
 
-The capture cycles (``scan_mode`` high, ``scan_en`` low) belong to no
-constrained mode and were not timed.
+The shift mode's constraints leave ``scan_en`` free with the 1,000 ps input
+budget, so the switch between shift and capture is timed at every scan flop's
+SE pin for setup at SS and hold at FF, and the capture cycles are timed at
+4.0 ns with the other inputs held as listed in Section 9. The shift models of
+the hand-off set carry setup and hold arcs on ``scan_en``.
 
 11 Memory BIST
 ==============

@@ -248,8 +248,23 @@ The probe generator runs while CONTROL bit 0 is set and the session and
 template memories are not under BIST. It walks the sessions in order,
 examining each at least once every 1,024 cycles. An enabled session is due
 when (NOW - next_due) mod 2^32 is below 2^31. A due session queues a probe
-(queue depth 4) and writes next_due + interval back to word B. When the queue
-is full the session is left unchanged and is examined again on the next walk.
+(queue depth 4) and writes next_due + interval back to word B, or NOW - 2^30
+where that value lies 2^30 cycles or more behind NOW, that is where (NOW -
+value) mod 2^32 is at least 2^30 and below 2^31. NOW is that of the cycle of
+the write. When the queue is full, a due session whose next_due lies 2^30
+cycles or more behind NOW gets NOW - 2^30 without a probe, and any other due
+session is left unchanged and is examined again on the next walk. An enabled
+session therefore keeps sending while the generator runs, however far its
+interval falls short of the time between its probes.
+
+A next_due 2^31 cycles or more behind NOW reads as scheduled ahead, and the
+session then sends nothing until NOW reaches it, for up to 2^31 cycles (1.9
+s). The block never writes such a value, but it follows from a session left
+enabled while the generator is off for 2^30 cycles or more, from a reset
+(Section 9), or from a session enabled with an old next_due. Software writes
+word B of each enabled session, with next_due near NOW, before it sets
+CONTROL bit 0 after a reset or after the generator was off for 2^30 cycles
+or more, and when it enables a session.
 
 A queued probe keeps the session fields that the walk read. It is sent even if
 its session is written or CONTROL bit 0 is cleared after it was queued. A run
@@ -463,56 +478,78 @@ cycle from *a* + 8 on, and holds for every packet accepted after it. Release
 The table below gives the outcome wherever two requests meet on one address
 or resource.
 
-=================================================  ==============================================
-Requests                                           Outcome
-=================================================  ==============================================
-Counter update and READ, WRITE or READ_CLEAR of    The command sees exactly the packets accepted
-the same word                                      before its slot (6.6); every update lands
-                                                   exactly once
-Two counter commands on one word                   Each acts at its own slot, in arrival order,
-                                                   so the second sees the first
-Loss or combined query and READ_CLEAR or WRITE of  C2 includes the command if its slot is not
-its word                                           later than the cycle of the query's first beat
-Two updates of one counter word in any cycles      Both land (bypass and write history)
-WRITE of a session word while the walk reads it    The walk uses the old or the new word whole.
-                                                   The walk's write-back of next_due never
-                                                   overwrites a later configuration write
-WRITE_WIDE of a template half while a probe reads  The probe carries the old or the new value of
-it                                                 each half; which one is free
-Result update and READ of the same session         The READ sees the entry before or after the
-                                                   update, never a mix
-Result update and WRITE, WRITE_WIDE or FILL of     The written value is never lost: the entry
-the same session                                   holds it, or it with the update applied
-BIST_START while a run is busy, or with CONTROL    Refused (status REFUSED), status unchanged
-bit 0 set
-``bist_start`` rising while a run is busy          Ignored
-Configuration access to a memory under BIST        Answered BUSY, nothing changed
-Counter update while the counter BIST runs         Dropped and counted in DROPPED; loss and
-                                                   combined queries get C2 = 0
-Delay response pending when a result BIST starts   Dropped and counted in DROPPED, or applied to
-                                                   its entry after the run ends, which one is
-                                                   free
-WRITE of DROPPED and a drop                        Overwritten if the dropped packet's last beat
-                                                   was accepted more than 6 cycles before cycle
-                                                   *a* of the command (6.6) while
-                                                   ``m_axis_tready`` is high; otherwise
-                                                   overwritten or counted after the write, which
-                                                   one is free
-WRITE of CONFIG_SOURCE and a configuration packet  Decided with the old value if its first beat
-                                                   is accepted up to cycle *s* + 1 of the WRITE's
-                                                   start, with the new value from *s* + 2 (6.6)
-WRITE of CONFIG_SOURCE that moves the filter away  Answered as usual (status OK, the
-from the command's own tunnel                      command's data)
-WRITE of CONFIG_SOURCE and commands already        They run, because each packet was decided when
-queued                                             its first beat was accepted
-READ of CONFIG_REFUSED and a refusal               Counted if the refused packet was accepted
-                                                   before the command packet; otherwise counted
-                                                   or not, which one is free
-WRITE of CONFIG_REFUSED and a refusal              Overwritten if the refused packet was accepted
-                                                   before the command packet; otherwise
-                                                   overwritten or counted after the write, which
-                                                   one is free
-=================================================  ==============================================
++--------------------------------------------------+--------------------------------------------------+
+| Requests                                         | Outcome                                          |
++==================================================+==================================================+
+| Counter update and READ, WRITE or READ_CLEAR of  | The command sees exactly the packets accepted    |
+| the same word                                    | before its slot (6.6); every update lands        |
+|                                                  | exactly once                                     |
++--------------------------------------------------+--------------------------------------------------+
+| Two counter commands on one word                 | Each acts at its own slot, in arrival order, so  |
+|                                                  | the second sees the first                        |
++--------------------------------------------------+--------------------------------------------------+
+| Loss or combined query and READ_CLEAR or WRITE   | C2 includes the command if its slot is not later |
+| of its word                                      | than the cycle of the query's first beat         |
++--------------------------------------------------+--------------------------------------------------+
+| Two updates of one counter word in any cycles    | Both land (bypass and write history)             |
++--------------------------------------------------+--------------------------------------------------+
+| WRITE of a session word while the walk reads it  | The walk uses the old or the new word whole. The |
+|                                                  | walk's write-back of next_due never overwrites a |
+|                                                  | later configuration write                        |
++--------------------------------------------------+--------------------------------------------------+
+| WRITE_WIDE of a template half while a probe      | The probe carries the old or the new value of    |
+| reads it                                         | each half; which one is free                     |
++--------------------------------------------------+--------------------------------------------------+
+| Result update and READ of the same session       | The READ sees the entry before or after the      |
+|                                                  | update, never a mix                              |
++--------------------------------------------------+--------------------------------------------------+
+| Result update and WRITE, WRITE_WIDE or FILL of   | The written value is never lost: the entry holds |
+| the same session                                 | it, or it with the update applied                |
++--------------------------------------------------+--------------------------------------------------+
+| BIST_START while a run is busy, or with CONTROL  | Refused (status REFUSED), status unchanged       |
+| bit 0 set                                        |                                                  |
++--------------------------------------------------+--------------------------------------------------+
+| ``bist_start`` rising while a run is busy        | Ignored                                          |
++--------------------------------------------------+--------------------------------------------------+
+| ``bist_start`` rising while a configuration      | The run starts in the cycle after the command    |
+| command that accesses a memory runs              | finishes; the command is answered as if no run   |
+|                                                  | came (Section 10)                                |
++--------------------------------------------------+--------------------------------------------------+
+| A configuration command that starts while a pin  | A memory command is answered BUSY and a          |
+| start waits or starts                            | BIST_START REFUSED, nothing changed (Section 10) |
++--------------------------------------------------+--------------------------------------------------+
+| Configuration access to a memory under BIST      | Answered BUSY, nothing changed                   |
++--------------------------------------------------+--------------------------------------------------+
+| Counter update while the counter BIST runs       | Dropped and counted in DROPPED; loss and         |
+|                                                  | combined queries get C2 = 0                      |
++--------------------------------------------------+--------------------------------------------------+
+| Delay response pending when a result BIST starts | Dropped and counted in DROPPED, or applied to    |
+|                                                  | its entry after the run ends, which one is free  |
++--------------------------------------------------+--------------------------------------------------+
+| WRITE of DROPPED and a drop                      | Overwritten if the dropped packet's last beat    |
+|                                                  | was accepted more than 6 cycles before cycle *a* |
+|                                                  | of the command (6.6) while ``m_axis_tready`` is  |
+|                                                  | high; otherwise overwritten or counted after the |
+|                                                  | write, which one is free                         |
++--------------------------------------------------+--------------------------------------------------+
+| WRITE of CONFIG_SOURCE and a configuration       | Decided with the old value if its first beat is  |
+| packet                                           | accepted up to cycle *s* + 1 of the WRITE's      |
+|                                                  | start, with the new value from *s* + 2 (6.6)     |
++--------------------------------------------------+--------------------------------------------------+
+| WRITE of CONFIG_SOURCE that moves the filter     | Answered as usual (status OK, the command's      |
+| away from the command's own tunnel               | data)                                            |
++--------------------------------------------------+--------------------------------------------------+
+| WRITE of CONFIG_SOURCE and commands already      | They run, because each packet was decided when   |
+| queued                                           | its first beat was accepted                      |
++--------------------------------------------------+--------------------------------------------------+
+| READ of CONFIG_REFUSED and a refusal             | Counted if the refused packet was accepted       |
+|                                                  | before the command packet; otherwise counted or  |
+|                                                  | not, which one is free                           |
++--------------------------------------------------+--------------------------------------------------+
+| WRITE of CONFIG_REFUSED and a refusal            | Overwritten if the refused packet was accepted   |
+|                                                  | before the command packet; otherwise overwritten |
+|                                                  | or counted after the write, which one is free    |
++--------------------------------------------------+--------------------------------------------------+
 
 Release 1.0 has none of the rows on CONFIG_SOURCE and CONFIG_REFUSED.
 
@@ -594,7 +631,20 @@ refused while CONTROL bit 0 is set or any controller is busy. BIST_STATUS
 shows each controller's busy, done and fail bits, and the done and fail bits
 of the controllers in a run are cleared when it starts. ``bist_done`` is high
 when every controller of the last run has finished, and ``bist_fail`` when any
-of them found a fault. All three controllers finish within 20,000 cycles.
+of them found a fault. ``bist_done`` is low from a reset until a run ends, and
+``bist_fail`` until a run finds a fault. All three controllers finish within
+20,000 cycles.
+
+The BIST pins are registered, so a rising edge of ``bist_start`` is seen in
+the cycle after the first cycle in which it is sampled high, with
+``bist_mode`` sampled alike. If a configuration command that accesses a
+memory (a command answered OK other than a register access or BIST_START) is
+running in that cycle, the pin start waits, and the three controllers start
+in the cycle after that command finishes. Otherwise they start in the cycle in
+which the edge is seen. From that cycle until the controllers start, a memory
+command that starts is answered BUSY and a BIST_START is refused. A waiting
+start is dropped if CONTROL bit 0 is set or ``bist_mode`` falls before the
+controllers start.
 
 BIST_FAIL_MAP names the failing macro. Each bit is set when a read of its
 macro returns data other than that written, and stays set until a run of its

@@ -409,13 +409,16 @@ under BIST, and it is off after reset.
 
 The walk reads words A and B of one session at one address in both session
 macros, decides whether the session is due (Readfield-OAM Interface Datasheet,
-Section 5.2), and writes ``next_due`` + ``interval`` back to word B. It must
+Section 5.2), and writes the new ``next_due`` back to word B. It must
 examine every session at least once every 1,024 cycles, which leaves four
 cycles a session, and it shares the macro ports with configuration accesses. A
 configuration write to a session word starts only when no walk write-back lies
 between its read and its write, and the walk's next read sees it. A due session
-queues a probe (queue depth 4). When the queue is full the session is left
-unchanged.
+queues a probe (queue depth 4). The write-back never leaves ``next_due`` 2^30
+cycles or more behind NOW, because a session 2^31 cycles behind would read as
+scheduled ahead. Such a value is written as NOW - 2^30, with a probe or, when
+the queue is full, without one. Any other due session is left unchanged while
+the queue is full.
 
 When stream in starts a probe, the generator reads the 512-bit template from
 both template macros at one address and presents beat 0 three cycles later.
@@ -581,14 +584,16 @@ Mode     Period   ``scan_mode``    ``scan_en``    ``bist_mode``    Budgeted port
 =======  =======  ===============  =============  ===============  =====================================
 func     889 ps   0                0              0                ``s_axis_*``, ``m_axis_*``,
                                                                    ``tod_time``, ``rst_n``
-shift    4.0 ns   1                1              0                ``scan_*``
+shift    4.0 ns   1                free           0                ``scan_*``
 bist     889 ps   0                0              1                as func, and ``bist_*``
 =======  =======  ===============  =============  ===============  =====================================
 
-With ``scan_mode`` at 0 the collar bypass paths are inactive, and functional
-timing does not see them. BIST can also be started by configuration in
-functional mode, where the collars and controllers run at full speed with the
-same constraints.
+In shift mode ``scan_en`` carries the budget of the scan inputs to every scan
+flop's SE pin, so the shift and capture cycles and the switch between them are
+timed at 4.0 ns. With ``scan_mode`` at 0 the collar bypass paths are inactive,
+and functional timing does not see them. BIST can also be started by
+configuration in functional mode, where the collars and controllers run at full
+speed with the same constraints.
 
 8 Memory BIST
 =============
@@ -611,10 +616,13 @@ A run starts from a BIST_START command, which names any of the three
 controllers, or from a rising edge of ``bist_start`` while ``bist_mode`` is
 high, which starts all three. A start is refused while CONTROL bit 0 is set or
 any controller is busy. A refused command is answered REFUSED with BIST_STATUS
-unchanged, and a refused pin start is ignored. The done and fail bits of the
-controllers in a run are cleared when it starts. ``bist_done`` and
-``bist_fail`` give the state of the last run (Readfield-OAM Interface
-Datasheet, Section 10).
+unchanged, and a refused pin start is ignored. A pin start waits while a
+configuration command that accesses a memory runs, and starts the controllers
+in the cycle after it finishes. From the edge to the start, memory commands are
+answered BUSY and BIST_START is refused, so a command's access never meets a
+run. The done and fail bits of the controllers in a run are cleared when it
+starts. ``bist_done`` and ``bist_fail`` give the state of the last run
+(Readfield-OAM Interface Datasheet, Section 10).
 
 While a controller runs, its collars select the BIST side. Counter updates and
 delay responses of its unit are dropped and counted in DROPPED, configuration
