@@ -415,7 +415,9 @@ HANDOFF_THREADS ?= 4
 # differs from func at both corners (checks/model_modes.py). In shift, the scan
 # inputs gain setup and hold checks, and the stream, time-of-day, reset and
 # ready inputs lose theirs to case analysis. In BIST, bist_start gains its
-# checks, which func removes by holding it low.
+# checks, which func removes by holding it low. In shift, scan_en must carry a
+# setup and a hold check, because the tester switches it between shift and
+# capture.
 TEST_MODES    := shift bist
 HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef \
                  $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
@@ -460,14 +462,14 @@ $(HANDOFF)/%: $(VIEWS)/%
 handoff-check: $(HANDOFF)/$(DESIGN).lef $(FLOW)/$(HANDOFF_STAGE).odb
 	CHECK_LEF=$(HANDOFF)/$(DESIGN).lef CHECK_DEF=$(FLOW)/$(HANDOFF_STAGE).def $(LAYOUT) flow/check_handoff.tcl
 
-test-handoff-check: $(addprefix $(HANDOFF)/,$(DESIGN).lef $(DESIGN)_slow.lib) $(FLOW)/$(HANDOFF_STAGE).odb
+test-handoff-check: $(addprefix $(HANDOFF)/,$(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_bist_slow.lib) $(FLOW)/$(HANDOFF_STAGE).odb
 	LAYOUT="$(LAYOUT)" checks/test_handoff_check.sh $(HANDOFF) $(FLOW)/$(HANDOFF_STAGE).def
 
 # The manifest is written only once every file of the set holds data and the
 # checks have passed.
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) handoff-check
-	$(PYTHON_EXE) checks/model_modes.py $(HANDOFF)/$(DESIGN)_slow.lib $(foreach mode,$(TEST_MODES),$(mode)=$(HANDOFF)/$(DESIGN)_$(mode)_slow.lib)
-	$(PYTHON_EXE) checks/model_modes.py $(HANDOFF)/$(DESIGN)_fast.lib $(foreach mode,$(TEST_MODES),$(mode)=$(HANDOFF)/$(DESIGN)_$(mode)_fast.lib)
+	$(PYTHON_EXE) checks/model_modes.py --timed shift:scan_en $(HANDOFF)/$(DESIGN)_slow.lib $(foreach mode,$(TEST_MODES),$(mode)=$(HANDOFF)/$(DESIGN)_$(mode)_slow.lib)
+	$(PYTHON_EXE) checks/model_modes.py --timed shift:scan_en $(HANDOFF)/$(DESIGN)_fast.lib $(foreach mode,$(TEST_MODES),$(mode)=$(HANDOFF)/$(DESIGN)_$(mode)_fast.lib)
 	@rm -f $(HANDOFF)/manifest.txt
 	@cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
 	    test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \

@@ -129,10 +129,17 @@ def compare(reference, model):
     return differ
 
 
+def checked(arcs_of_port):
+    """Timing types of the setup and hold checks on a port."""
+    return {key[1] for key in arcs_of_port if key[1].startswith(("setup_", "hold_"))}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("func", help="model of the functional mode")
     parser.add_argument("models", nargs="+", help="MODE=FILE, a model of a test mode at the same corner")
+    parser.add_argument("--timed", action="append", default=[], metavar="MODE:PORT",
+                        help="a port that must carry a setup and a hold check in the model of MODE")
     options = parser.parse_args()
 
     try:
@@ -159,6 +166,24 @@ def main():
         if not differ:
             print(f"model_modes: FAIL, {mode} times its ports as func does and needs no model of its own")
             failures += 1
+        for item in options.timed:
+            timed_mode, _, port = item.partition(":")
+            if timed_mode != mode:
+                continue
+            kinds = checked(model.get(port, {}))
+            setup = any(kind.startswith("setup_") for kind in kinds)
+            hold = any(kind.startswith("hold_") for kind in kinds)
+            if setup and hold:
+                print(f"model_modes: {mode}: {port} carries {', '.join(sorted(kinds))}")
+            else:
+                print(f"model_modes: FAIL, {mode}: {port} has no {'setup' if not setup else 'hold'} check"
+                      f"{' and no hold check' if not setup and not hold else ''}")
+                failures += 1
+    named = {item.partition(":")[0] for item in options.timed}
+    missing = named - {item.partition("=")[0] for item in options.models}
+    if missing:
+        print(f"model_modes: FAIL, no model given for {', '.join(sorted(missing))}")
+        failures += 1
     if failures:
         return 1
     print("model_modes: PASS")

@@ -71,6 +71,19 @@ else
     echo "model_copy: exit $result, $(grep -m1 '^model_modes: FAIL' "$scratch/models.log")"
 fi
 
+# A shift model in which scan_en carries no check, as when shift holds it
+# constant, stands in as the BIST model.
+python3 "$root/checks/model_modes.py" --timed shift:scan_en "$handoff/readfield_oam_slow.lib" \
+    shift="$handoff/readfield_oam_bist_slow.lib" > "$scratch/scan_en.log" 2>&1
+result=$?
+if [ "$result" -ne 1 ] || ! grep -q '^model_modes: FAIL, shift: scan_en has no' "$scratch/scan_en.log"; then
+    echo "scan_en_untimed: exit $result, expected a failure"
+    tail -5 "$scratch/scan_en.log"
+    failures=$((failures + 1))
+else
+    echo "scan_en_untimed: exit $result, $(grep -m1 '^model_modes: FAIL' "$scratch/scan_en.log")"
+fi
+
 if [ "$failures" -ne 0 ]; then
     echo "test_handoff_check: FAIL, $failures cases"
     exit 1
