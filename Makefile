@@ -251,8 +251,8 @@ test-power-breakdown:
 # ------------------------------------------------------------------------------
 
 # The views, the hand-off set and the picture are those of the final stage.
-# Releases 1.0 and 1.1 are rebuilt from their own commits (README).
-RELEASE       ?= 1.2
+# Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (README).
+RELEASE       ?= 1.3
 HANDOFF_STAGE := 13_eco
 
 # ------------------------------------------------------------------------------
