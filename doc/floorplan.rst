@@ -104,7 +104,7 @@ stand beside their macros.
 .. figure:: layout_units.png
    :width: 100%
 
-   Units of run ``release_1_0``, with the 21 macros outlined and the seven M7
+   Units of run ``release_1_3``, with the 21 macros outlined and the seven M7
    reservation stripes hatched. Cells of no unit are gray, and fill and taps
    are left out.
 
@@ -165,18 +165,14 @@ placement the flops are cut into 16 vertical strips of equal count, and each
 chain climbs the west half of its strip and returns down the east half, so it
 starts and ends near the scan ports on the south edge. A chain never ends on a
 flop that is fed from an input port. Each scan output is driven by a buffer of
-its own. In release 1.0 the chains hold 1,136 or 1,137 flops. The ECO of
-release 1.1 puts each of its 57 new flops into the chain of the nearest flop
-on the free-running clock, ahead of that flop, and no chain takes more than
-six, so the chains hold 1,136 to 1,143 flops.
+its own. In release 1.3 the chains hold 1,140 or 1,141 flops.
 
 6 Hand-off set
 ==============
 
 ``make handoff`` collects the views of the final layout in
-``build/handoff_1.1``, from the database of the configuration source ECO
-(release 1.1). ``make handoff RELEASE=1.0`` builds the set of release 1.0 from
-its own database in ``build/handoff_1.0``. Each run checks the abstract against
+``build/handoff_1.3``. Earlier releases build their sets from their own
+commits. Each run checks the abstract against
 the final DEF and then writes ``manifest.txt``,
 which gives the size in bytes and the SHA-256 of every file. The target fails
 when a file is missing or empty. The files are listed in the table below.
@@ -216,8 +212,10 @@ direction, use, layer or shape.
 
 Each model is written in a session of one mode and one corner. The shift and
 BIST modes have models of their own because their port timing differs from
-that of the functional mode. In shift mode the scan inputs have setup and hold
-checks, and the stream, time-of-day, reset and ready inputs have none. In BIST
+that of the functional mode. In shift mode the scan inputs and ``scan_en``
+have setup and hold checks, and the stream, time-of-day, reset and ready
+inputs have none. ``make handoff`` fails when the shift models lack either
+check on ``scan_en``. In BIST
 mode ``bist_start`` has its checks. Every SDFH inverts, so a chain of 1,135
 flops returns its data inverted at ``scan_out``, which the SCANDEF file notes
 for each chain.

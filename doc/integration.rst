@@ -21,10 +21,11 @@ the layout in the Readfield-OAM Floorplan Sheet.
 
 The chip team works from the hand-off set that ``make handoff`` collects
 (Readfield-OAM Floorplan Sheet, Section 6). The figures come from run
-``release_1_0``, ``make signoff`` from a clean checkout of commit 71e89a4
-(release 1.0) with 18,187 flops, from the flow's own reports of that layout,
-and in one table from an earlier layout with the same floorplan and clock
-tree. Each table names its run.
+``release_1_3``, ``make signoff`` from a clean checkout of commit 36490ff
+(release 1.3) with 18,245 flops, and from the flow's own reports of that
+layout, except where a table names release 1.0's run ``release_1_0`` or an
+earlier layout. The outline, pins, grid and clock tree settings of the two
+releases are the same.
 
 2 Outline and placement
 =======================
@@ -157,7 +158,7 @@ edges.
 ---------------
 
 The block's own static drop is given below for the layout of run
-``release_1_0``, at the typical supply of 0.7 V, with cell powers from the
+``release_1_3``, at the typical supply of 0.7 V, with cell powers from the
 testbench's workload run. The sign-off command adds each macro's Liberty
 internal power to the specification's macro figure, and the project's own check
 (``make ir``) uses the specification's figures alone (2.0 mW for each counter
@@ -169,13 +170,17 @@ are estimates.
 =======================================  ================  ================  ========  ========
 Analysis                                 VDD               VSS               VDD left  VSS left
 =======================================  ================  ================  ========  ========
-Sign-off command, Liberty power added    1.70% (11.9 mV)   2.27% (15.9 mV)   1.30%     0.73%
-Own check, specification's macro powers  1.22% (8.5 mV)    1.22% (8.5 mV)    1.78%     1.78%
+Sign-off command, Liberty power added    0.60% (4.2 mV)    0.68% (4.7 mV)    2.40%     2.32%
+Own check, specification's macro powers  0.73% (5.1 mV)    0.81% (5.7 mV)    2.27%     2.19%
 =======================================  ================  ================  ========  ========
 
-In run ``release_1_0`` the worst drop lies in the north-east of the counter
-band, at about x = 160 um and y = 207 um. The block draws 190.1 mW in that run
-on the workload at TT, of which 151.6 mW is macro power (estimate).
+In the own check of run ``release_1_3`` the worst drop lies in the north-east
+of the counter band, at about x = 160 um and y = 207 um. The block draws 74.2
+mW in that run on the workload at TT, of which 43.5 mW is macro power, so the
+chip's 36 instances draw about 2.7 W (estimates). The clock gates of the
+macros (Readfield-OAM Design Specification, Section 3.15) keep a macro's clock
+still in cycles without an access, and the macro figure rests on the
+platform's memory views, which charge every clock edge.
 
 6 Clock
 =======
@@ -187,9 +192,10 @@ The block has one clock pin, ``clk``, on the south edge at x = 70.428 um on M5.
 It runs at 889 ps in the functional and BIST modes and at 4.0 ns in shift mode,
 and it clocks every register and every macro of the block. The pin drives one
 cell, the root buffer of the block's own tree (BUFx16f_ASAP7_75t_L). Each macro
-hangs on a clock buffer of its own, driven from the register tree ahead of the
-leaf buffer of its nearest register, so that it is clocked with the registers
-around it (Readfield-OAM Design Specification, Section 5).
+clock pin is driven by a clock gate of its own in the macro's wrapper, which
+hangs on the register tree beside the registers that launch into the macro, so
+that it is clocked with them (Readfield-OAM Design Specification, Sections 3.15
+and 5).
 
 The constraints assume 27 ps of setup uncertainty and 8 ps of hold uncertainty
 on ``clk``, with 5% derates on cells and nets and 10% on the macros. Jitter of
@@ -209,21 +215,21 @@ slew at the pin no larger than the one that this driver gives.
 6.2 Figures
 -----------
 
-The clock figures of run ``release_1_0`` are given below. They are the sign-off
+The clock figures of run ``release_1_3`` are given below. They are the sign-off
 command's own, from extracted wires with the tree propagated.
 
 ===============================================================  ========
 Figure                                                           Value
 ===============================================================  ========
-Mean arrival at the registers, SS                                294.8 ps
-Mean arrival at the registers, TT                                219.2 ps
-Mean arrival at the registers, FF                                176.2 ps
-Clock skew                                                       37.4 ps
-Port register furthest from the mean, SS (limit 44.45 ps)        12.4 ps
-Worst clock slew at a register clock pin, TT (limit 60 ps)       32.9 ps
+Mean arrival at the registers, SS                                318.6 ps
+Mean arrival at the registers, TT                                236.8 ps
+Mean arrival at the registers, FF                                190.4 ps
+Clock skew                                                       26.4 ps
+Port register furthest from the mean, SS (limit 44.45 ps)        13.6 ps
+Worst clock slew at a register clock pin, TT (limit 60 ps)       27.3 ps
 ===============================================================  ========
 
-The flow's finish report of the layout of ``release_1_0`` gives the arrival at
+The flow's finish report of the layout of ``release_1_3`` gives the arrival at
 the register and macro clock pins in each functional scene, midway between
 early and late arrival, from extracted wires. The arrivals at the macros rest
 on the clock pin loads of the typical-only macro views and are estimates.
@@ -231,10 +237,10 @@ on the clock pin loads of the typical-only macro views and are estimates.
 =========  =========  ======  =======  ========  =======
 Scene      Sinks      Pins    Min ps   Mean ps   Max ps
 =========  =========  ======  =======  ========  =======
-func_slow  registers  18,187  279.4    287.3     316.4
-func_slow  macros     37      292.7    320.4     336.2
-func_fast  registers  18,187  164.4    170.9     186.7
-func_fast  macros     37      170.0    189.9     199.9
+func_slow  registers  18,245  294.5    312.3     322.1
+func_slow  macros     37      296.7    312.3     326.0
+func_fast  registers  18,245  177.5    186.2     194.1
+func_fast  macros     37      180.8    189.4     196.2
 =========  =========  ======  =======  ========  =======
 
 The ``clk`` pin, read with the timer on the final database of the layout
@@ -385,9 +391,9 @@ shift at 250 MHz (4.0 ns). The SCANDEF file ``readfield_oam.scandef`` lists
 each chain in shift order from its scan input to its scan output, and notes
 for each chain whether ``scan_out`` returns the data of ``scan_in`` inverted.
 Every scan flop (SDFH) has only an inverting output, so a chain of odd length
-inverts. In the layout of ``release_1_0``, whose flow stitched 18,187 flops,
-the chains hold 1,136 or 1,137 flops. The eleven chains of 1,137 invert and
-the five of 1,136 do not.
+inverts. In the layout of ``release_1_3``, whose flow stitched 18,245 flops,
+the chains hold 1,140 or 1,141 flops. The five chains of 1,141 invert and
+the eleven of 1,140 do not.
 
 A shift runs as follows.
 
@@ -438,14 +444,16 @@ pins.
 
 1. Enter BIST mode (Section 9) with CONTROL bit 0 clear, as it is after reset.
 2. Raise ``bist_start``. A rising edge starts all three controllers, and is
-   ignored while a run is busy.
+   ignored while a run is busy. A configuration command that accesses a
+   memory and is running then is finished first (Readfield-OAM Interface
+   Datasheet, Section 10).
 3. Wait for ``bist_done`` to go high, then read ``bist_fail``. The failing
    macro is named only in BIST_FAIL_MAP, which is read by configuration packet.
 4. Return ``bist_start`` low before ``bist_mode`` is set low.
 
 The three controllers run in parallel, and the specification allows 20,000
-cycles for a run. In run ``release_1_0`` the testbench measured 2,572 cycles for
-a run over the 21 macros.
+cycles for a run. In run ``release_1_3`` the testbench measured 2,572 cycles
+for a run over the 21 macros.
 
 12 Estimates and checks not run
 ===============================
@@ -460,13 +468,13 @@ glitch power out, and one set of RC rules serves the slow and the fast corner.
 
 The following were not run or not checked.
 
-* The kit's DRC deck ran on 223 of the die's 459 windows of about 10 um, in
-  the sign-off command's default draw and the draws of seeds 22, 1 and 21. The macros are black boxes in DRC and LVS, taken
-  as their LEF pins.
+* The kit's DRC deck ran on 92 of the die's 459 windows of about 10 um, in
+  the sign-off command's default draw on the layout of release 1.3 (on
+  release 1.0, 322 windows in thirteen draws). The macros are black boxes in
+  DRC and LVS, taken as their LEF pins.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and no device was extracted. The kit has no antenna rules.
-* The capture cycles of a scan test were not timed, and no test patterns were
-  generated for the chains.
+* No test patterns were generated for the chains.
 * No timing, drop or power analysis of the chip with its 36 instances was run,
   flat or with the models.
 * No silicon exists. Every figure comes from analysis and simulation.
