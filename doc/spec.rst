@@ -26,16 +26,21 @@ the block is built.
 
 The level and top module is ``readfield_oam``, built flat in ASAP7 for 1.125
 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C), with 21 SRAM macros,
-memory BIST and full scan. It was planned at about 50,000 cells and
-synthesizes to 66,812 standard cells (macros not counted), a third more,
+memory BIST and full scan. It was planned at about 50,000 cells. Release 1.0
+synthesized to 66,812 standard cells (macros not counted), a third more,
 because stream out and the label scanner hold more state than the plan
-counted (Section 11.1). The parameter ``TS_POSITIONS`` (accepted 4 to 16) sets
-the number of field inserters. It is set to 4, the value that comes nearest
-the planned size, and is readable in the ID register.
+counted (Section 11.1), and release 1.3 synthesizes to 61,808, because the
+clock gates of release 1.2 replace the registers' enable muxes. The parameter
+``TS_POSITIONS`` (accepted 4 to 16) sets the number of field inserters. It is
+set to 4, the value that comes nearest the planned size, and is readable in
+the ID register.
 
-This document describes release 1.1, which adds the configuration source
-filter (Readfield-OAM Interface Datasheet, Section 4.1, rule 7) to release 1.0
-by ECO. The parts that release 1.1 adds are marked where they are described.
+This document describes release 1.3. Release 1.1 added the configuration
+source filter (Readfield-OAM Interface Datasheet, Section 4.1, rule 7) to
+release 1.0 by ECO, and its parts are marked where they are described.
+Release 1.2 added the clock gates (Section 3.15), and release 1.3 holds a
+BIST pin start while a configuration memory command runs (Section 8.2) and
+keeps every examined session less than 2^30 cycles behind NOW (Section 3.12).
 
 2 Pipeline
 ==========
