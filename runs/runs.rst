@@ -31,6 +31,8 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 ``release_1_1``        ECO sign-off      +20.2     0       +6.0      0 (adjusted)       0     23,199
 ``release_1_1b``       ECO sign-off      +20.2     0       +6.0      0 (adjusted)       0     23,199
 ``release_1_2``        sign-off, GDS     +72.2     0       +4.8      0 (adjusted)       0     23,152
+``release_1_3a``       sign-off, GDS     +48.7     0       +4.8      0 (adjusted)       0     23,243
+``release_1_3``        sign-off, GDS     +48.7     0       +4.8      0 (adjusted)       0     23,243
 =====================  ================  ========  ======  ========  =================  ====  ==========
 
 The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
@@ -82,3 +84,9 @@ Its power is 73.9 mW at TT on the workload. Its area is the command's cell
 area (12,734 um2) with the macros' 10,418 um2 (release 1.0: 23,106 less 12,688). Its record
 is ``power.rst``, Section 4, and its DRC count covers the default draw and
 seeds 37 and 21.
+
+``release_1_3a`` is ``make signoff`` on the layout of release 1.3's mended
+RTL and constraints with release 1.2's testbench, in which every check but
+the record check passed, and ``release_1_3`` the release run of release 1.3
+from a clean checkout of commit 36490ff. Their record is
+``release_1_3.rst``.
