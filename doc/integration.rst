@@ -468,9 +468,9 @@ glitch power out, and one set of RC rules serves the slow and the fast corner.
 
 The following were not run or not checked.
 
-* The kit's DRC deck ran on 92 of the die's 459 windows of about 10 um, in
-  the sign-off command's default draw on the layout of release 1.3 (on
-  release 1.0, 322 windows in thirteen draws). The macros are black boxes in
+* The kit's DRC deck ran on 319 of the die's 459 windows of about 10 um, in
+  the sign-off command's default draw and twelve more seeds on the layout of
+  release 1.3. The macros are black boxes in
   DRC and LVS, taken as their LEF pins.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and no device was extracted. The kit has no antenna rules.

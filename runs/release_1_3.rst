@@ -137,16 +137,49 @@ Mutants caught, all and control             29 of 30, 19 of 20       29 of 30, 1
 Coverage, lines and branches                100%, 99.8%              100%, 99.8%
 ==========================================  =======================  =======================
 
-5 Failures, and what was not run
+5 DRC windows
+=============
+
+The sign-off command runs the kit's deck on 92 of the die's 459 windows of
+about 10 um in each draw. ``make -j2 drc-seeds DRC_JOBS=3`` ran the twelve
+further draws on the final GDS of ``release_1_3a``, which equals that of
+``release_1_3``, in 114 minutes, and none found a marker beyond a stock
+block's. The windows of each draw were told apart by the centre of the extent
+that most layers of its clipped window file share.
+
+=========  =======  ===========  ==============
+Seed       Windows  New windows  Windows so far
+=========  =======  ===========  ==============
+default    92       92           92
+37         92       65           157
+21         92       42           199
+36         92       29           228
+29         92       23           251
+18         92       16           267
+30         92       11           278
+25         92       7            285
+34         92       7            292
+16         92       9            301
+8          92       7            308
+5          92       7            315
+15         92       4            319
+=========  =======  ===========  ==============
+
+The other 140 windows were not checked.
+
+6 Failures, and what was not run
 ================================
 
 * The record check of ``release_1_3a`` failed on the three figures of
   Section 3, which the change moves. The record was renewed by run
   ``release_1_3``.
-* The further DRC draws of ``make drc-seeds`` were not run on this layout.
-  Only the default draw of the sign-off command was checked.
 * The bench does not drop a waiting pin start (CONTROL bit 0 set or
   ``bist_mode`` falling before the start), and the model leaves it out.
+* The wait of a pin start behind a running command is exercised with counter
+  READs only (a start from cycle *a* + 6, and one behind a stalled output).
+  Session, template and result commands are exercised on the BUSY side
+  (start from *a* + 5), which the same sequencer state decides.
+* 140 of the die's 459 DRC windows were not checked (Section 5).
 * Mutants 13 (the write clock gate's enable of counter bank 6 stuck at 1,
   power only) and 99 (the result store write data of the configuration unit
   in cycles in which nothing reads it) survive, as in release 1.2.
