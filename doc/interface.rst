@@ -643,8 +643,8 @@ running in that cycle, the pin start waits, and the three controllers start
 in the cycle after that command finishes. Otherwise they start in the cycle in
 which the edge is seen. From that cycle until the controllers start, a memory
 command that starts is answered BUSY and a BIST_START is refused. A waiting
-start is dropped if CONTROL bit 0 is set or ``bist_mode`` falls before the
-controllers start.
+start is dropped if ``bist_mode`` falls before the controllers start. CONTROL
+cannot change during the wait, because commands run one at a time.
 
 BIST_FAIL_MAP names the failing macro. Each bit is set when a read of its
 macro returns data other than that written, and stays set until a run of its

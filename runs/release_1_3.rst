@@ -173,8 +173,8 @@ The other 140 windows were not checked.
 * The record check of ``release_1_3a`` failed on the three figures of
   Section 3, which the change moves. The record was renewed by run
   ``release_1_3``.
-* The bench does not drop a waiting pin start (CONTROL bit 0 set or
-  ``bist_mode`` falling before the start), and the model leaves it out.
+* The bench does not drop a waiting pin start (``bist_mode`` falling before
+  the start), and the model leaves it out.
 * The wait of a pin start behind a running command is exercised with counter
   READs only (a start from cycle *a* + 6, and one behind a stalled output).
   Session, template and result commands are exercised on the BUSY side
