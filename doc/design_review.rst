@@ -354,8 +354,8 @@ findings are listed below, numbered on from R21.
        1.2 floorplan.
    * - R25
      - A gate's test enable on ``scan_en`` would contradict the clock-gate
-       wrapper's definition and give every gate a ``scan_en`` path that no
-       mode times.
+       wrapper's definition and give every gate a ``scan_en`` path that the
+       modes of release 1.2 did not time.
      - low
      - Test enables stay on ``scan_mode``, the inferred gates' too, and
        Section 3.15 states that the gates' enables are not exercised by
