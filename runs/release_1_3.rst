@@ -32,9 +32,15 @@ Two runs were made.
    ``runs/signoff.csv`` (commit 55d8b4c). ``signoff run --release -j 8`` on
    the same build, with ``signoff/pending`` empty, then gave SIGNOFF PASS with
    29 checks passing, the record check among them, nothing open and nothing
-   left out, in 32 minutes (``runs/signoff_excerpt_1_3.txt``). ``make
-   handoff`` built the hand-off set from the same build, with its checks
-   passing.
+   left out, in 32 minutes. ``make handoff`` built the hand-off set from the
+   same build, with its checks passing.
+3. The bench then gained the cases of Section 3 that meet session, result
+   and template READs while they run and drop a waiting start (commit
+   26ad684). ``signoff run --release -j 7`` at that commit on the same build
+   gave SIGNOFF PASS again, 29 checks, the bench, coverage, mutants, gate-level
+   and record checks among them, nothing open and nothing left out, in 39
+   minutes (``runs/signoff_excerpt_1_3.txt``). The layout and the figures are
+   those of step 1.
 
 The final DEF and GDS of the clean checkout equal, byte for byte, those of
 ``release_1_3a`` (SHA-256 ``daa29655`` for the DEF and ``a829469e`` for the
@@ -65,15 +71,25 @@ models of the hand-off set carry the arcs, which ``make handoff`` requires.
 3 Tests that fail on release 1.2
 ================================
 
-The bench's bist and probes runs gained the checks below. On release 1.2's
-RTL the bist run fails with 6 errors and the probes run with 22, and both
-pass on the mended RTL. Some of the lines of release 1.2:
+The bench's bist and probes runs gained the checks below. The bist run meets
+memory READs with pin starts: a counter READ with ``bist_start`` high from
+cycle *a* + 6, so that the edge is seen while the READ runs, and session,
+result and template READs alike (the result READ_WIDE held behind result
+updates); the same four kinds with ``bist_start`` from *a* + 5, so that the
+edge comes in the READ's start cycle; a counter READ behind a stalled output
+with the pin at *a* + 30; and a waiting start dropped by ``bist_mode``
+falling. The probes run holds sessions 2^31 cycles behind, and sessions behind
+a full probe queue. On release 1.2's RTL the bist run fails with 14 errors
+and the probes run with 22, and both pass on the mended RTL. Some of the
+lines of release 1.2:
 
 .. code-block:: text
 
    ERROR cycle 28742: answer code 01 tag 114 address 0100004d met by a BIST pin start: counter 0000000000000000, expected 0123456789abcdef plus a prefix of 0 later packets
    ERROR cycle 34012: answer code 01 tag 122 address 0200000c met by a BIST pin start: data 0000000000000000 wide 00..00, expected 5a5a01234567a5a4 00..00
    ERROR cycle 41967: answer code 01 tag 134 address 0100004d met by a BIST pin start: counter 0000000000000000, expected 0a0b0c0d10203040 plus a prefix of 0 later packets
+   ERROR cycle 47229: answer code 04 tag 143 address 0400000c met by a BIST pin start: data 0000000000000000 wide 00..00, expected 0000000000000000 00..0002468ace13579bdffdb97531eca86420
+   ERROR cycle 52709: READ met by a dropped pin start: status 0 data 0000000000000000, expected OK with 7766554433221100
    ERROR cycle 37654: session 20 at interval 0 sent no probe from e + 3195 to e + 24000, CONTROL set in cycle e
    ERROR cycle 37654: session 21 at interval 500 sent no probe from e + 16254 to e + 24000, CONTROL set in cycle e
    ERROR cycle 49405: session 6 next_due c0008486 with the probe queue full, expected c000b62a to c000ba86
@@ -173,12 +189,15 @@ The other 140 windows were not checked.
 * The record check of ``release_1_3a`` failed on the three figures of
   Section 3, which the change moves. The record was renewed by run
   ``release_1_3``.
-* The bench does not drop a waiting pin start (``bist_mode`` falling before
-  the start), and the model leaves it out.
-* The wait of a pin start behind a running command is exercised with counter
-  READs only (a start from cycle *a* + 6, and one behind a stalled output).
-  Session, template and result commands are exercised on the BUSY side
-  (start from *a* + 5), which the same sequencer state decides.
+* The session and template READs met by a pin start from *a* + 6 pass on
+  release 1.2 too: there the controllers start in *a* + 7, the cycle of the
+  READ's macro access, and take the macro ports one cycle later, so the READ
+  returns the written value. They fail on a copy of release 1.2 whose
+  session and template collars switch in the controller's start cycle. The
+  session and template READs from *a* + 5 fail on release 1.2.
+* The model starts a waiting run when the first answer of the commands it
+  met is seen, some cycles after the block, so the bench leaves DROPPED and
+  the entries that queued updates can reach unknown around such a start.
 * 140 of the die's 459 DRC windows were not checked (Section 5).
 * Mutants 13 (the write clock gate's enable of counter bank 6 stuck at 1,
   power only) and 99 (the result store write data of the configuration unit
