@@ -214,6 +214,7 @@ module readfield_oam #(
   logic         bist_config_idle;
   logic         bist_pin_hold;
   logic [2:0]   bist_busy;
+  logic [2:0]   bist_starting;
   logic [2:0]   bist_status_done;
   logic [2:0]   bist_status_fail;
   logic [20:0]  bist_fail_map;
@@ -527,6 +528,7 @@ module readfield_oam #(
     .probe_enable    (probe_enable),
     .now             (now),
     .bist_busy       (bist_busy[BIST_SESSIONS]),
+    .bist_starting   (bist_starting[BIST_SESSIONS]),
     .probe_sent      (probe_sent),
     .pg_cmd_valid    (pg_cmd_valid),
     .pg_cmd_op       (pg_cmd_op),
@@ -614,6 +616,7 @@ module readfield_oam #(
     .bist_config_idle (bist_config_idle),
     .bist_pin_hold  (bist_pin_hold),
     .bist_busy      (bist_busy),
+    .bist_starting  (bist_starting),
     .bist_done      (bist_status_done),
     .bist_fail      (bist_status_fail),
     .bist_fail_map  (bist_fail_map),

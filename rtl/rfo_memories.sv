@@ -16,6 +16,7 @@ module rfo_memories
   input  logic               bist_config_idle,
   output logic               bist_pin_hold,
   output logic [2:0]         bist_busy,
+  output logic [2:0]         bist_starting,
   output logic [2:0]         bist_done,
   output logic [2:0]         bist_fail,
   output logic [20:0]        bist_fail_map,
@@ -43,8 +44,6 @@ module rfo_memories
   input  logic [127:0]       res_wdata,
   output logic [127:0]       res_rdata
 );
-
-  logic [2:0]             bist_start_controller;
 
   logic [15:0]            counter_read;
   logic [6:0]             counter_read_address;
@@ -83,7 +82,7 @@ module rfo_memories
     .controller_fail  (bist_fail),
     .config_idle      (bist_config_idle),
     .pin_hold         (bist_pin_hold),
-    .controller_start (bist_start_controller),
+    .controller_start (bist_starting),
     .bist_done_pin    (bist_done_pin),
     .bist_fail_pin    (bist_fail_pin)
   );
@@ -101,7 +100,7 @@ module rfo_memories
     .clk           (clk),
     .rst           (rst),
     .scan_mode     (scan_mode),
-    .start         (bist_start_controller[BIST_COUNTERS]),
+    .start         (bist_starting[BIST_COUNTERS]),
     .busy          (bist_busy[BIST_COUNTERS]),
     .done          (bist_done[BIST_COUNTERS]),
     .fail          (bist_fail[BIST_COUNTERS]),
@@ -420,7 +419,7 @@ module rfo_memories
     .clk           (clk),
     .rst           (rst),
     .scan_mode     (scan_mode),
-    .start         (bist_start_controller[BIST_SESSIONS]),
+    .start         (bist_starting[BIST_SESSIONS]),
     .busy          (bist_busy[BIST_SESSIONS]),
     .done          (bist_done[BIST_SESSIONS]),
     .fail          (bist_fail[BIST_SESSIONS]),
@@ -510,7 +509,7 @@ module rfo_memories
     .clk           (clk),
     .rst           (rst),
     .scan_mode     (scan_mode),
-    .start         (bist_start_controller[BIST_RESULTS]),
+    .start         (bist_starting[BIST_RESULTS]),
     .busy          (bist_busy[BIST_RESULTS]),
     .done          (bist_done[BIST_RESULTS]),
     .fail          (bist_fail[BIST_RESULTS]),

@@ -8,6 +8,7 @@ module rfo_probe_gen (
   input  logic               probe_enable,
   input  logic [31:0]        now,
   input  logic               bist_busy,
+  input  logic               bist_starting,
   output logic               probe_sent,
   input  logic               pg_cmd_valid,
   input  logic [1:0]         pg_cmd_op,
@@ -67,6 +68,7 @@ module rfo_probe_gen (
   logic [2:0] count;
   logic       push;
   logic       pop;
+  logic       bist_claim;
   logic       flush;
   logic       started;
   logic       second_beat;
@@ -74,11 +76,14 @@ module rfo_probe_gen (
 
   assign head = queue[read_pointer];
 
-  // Probes that have not started are dropped while the session and template
-  // memories are under BIST, because their template reads would meet the
-  // March controller.
-  assign flush = bist_busy && !started && !probe_start;
-  assign pop   = probe_take && (second_beat || !probe_two_beats);
+  // Probes that have not started are dropped from the cycle in which the
+  // session and template BIST starts, and none starts in that cycle. A
+  // template read comes one cycle after its probe starts, and from the start
+  // cycle on it would fall in the run, whose collars give the macros to the
+  // March controller, so the probe would carry the last template read.
+  assign bist_claim = bist_busy || bist_starting;
+  assign flush      = bist_claim && !started && !probe_start;
+  assign pop        = probe_take && (second_beat || !probe_two_beats);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -158,7 +163,7 @@ module rfo_probe_gen (
     end
   end
 
-  assign probe_valid     = count != 3'd0 && (started || !bist_busy);
+  assign probe_valid     = count != 3'd0 && (started || !bist_claim);
   assign probe_two_beats = head.length > 8'd64;
   assign probe_data      = second_beat ? '0 : first_beat;
   assign probe_keep      = second_beat ? second_keep : '1;
