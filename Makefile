@@ -251,8 +251,8 @@ test-power-breakdown:
 # ------------------------------------------------------------------------------
 
 # The views, the hand-off set and the picture are those of the final stage.
-# Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (README).
-RELEASE       ?= 1.3
+# Releases 1.0 to 1.3 are rebuilt from their own commits (README).
+RELEASE       ?= 1.4
 HANDOFF_STAGE := 13_eco
 
 # ------------------------------------------------------------------------------
@@ -342,13 +342,14 @@ final-scan-shift: $(FINAL).odb
 	SIMULATE="$(gate_simulate)" checks/scan_shift.sh $(FINAL).v build/scan_shift_$(FINAL_STAGE)
 
 # Rebuilds every stage whose inputs changed, runs the whole sign-off and then
-# the own checks, each after a failure too. RECORD=1 renews runs/signoff.csv.
+# the own checks, each after a failure too. RECORD=1 renews runs/signoff.csv,
+# and RELEASE_BARS=1 applies the release bars, which a recording run cannot.
 SIGNOFF_JOBS ?= 8
 
 signoff: gds views
 	@mkdir -p build/signoff
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE_BARS),--release) \
 	    > build/signoff/$(DESIGN).log 2>&1 || failed=" sign-off"; \
 	tail -n 3 build/signoff/$(DESIGN).log; \
 	for step in $(OWN_CHECKS); do \
