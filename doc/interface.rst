@@ -267,10 +267,12 @@ CONTROL bit 0 after a reset or after the generator was off for 2^30 cycles
 or more, and when it enables a session.
 
 A queued probe keeps the session fields that the walk read. It is sent even if
-its session is written or CONTROL bit 0 is cleared after it was queued. A run
-of the session and template BIST discards the queued probes that have not
-started. When more probes are due than the output can carry, the choice of
-which due sessions are served first is free.
+its session is written or CONTROL bit 0 is cleared after it was queued. No
+probe starts in the cycle in which a run of the session and template BIST
+starts, and the queued probes that have not started by then are discarded. A
+probe that started earlier is sent whole, with its own template. When more
+probes are due than the output can carry, the choice of which due sessions
+are served first is free.
 
 A probe is a packet of ``length`` bytes. Its first 64 bytes are the template,
 the rest are zero. The block writes the session number into byte *m* + 11 and
@@ -520,6 +522,10 @@ or resource.
 +--------------------------------------------------+--------------------------------------------------+
 | Configuration access to a memory under BIST      | Answered BUSY, nothing changed                   |
 +--------------------------------------------------+--------------------------------------------------+
+| Queued probe and a start of the session and      | Sent whole with its own template if it started   |
+| template BIST                                    | before the cycle in which the run starts,        |
+|                                                  | otherwise discarded (5.2)                        |
++--------------------------------------------------+--------------------------------------------------+
 | Counter update while the counter BIST runs       | Dropped and counted in DROPPED; loss and         |
 |                                                  | combined queries get C2 = 0                      |
 +--------------------------------------------------+--------------------------------------------------+
@@ -625,8 +631,10 @@ one for the session and template memories, and one for the result store.
 Each tests its macros in parallel with all-zero and all-one data. A run ends
 with every word at zero.
 
-A run starts from a BIST_START command, or on a rising edge of ``bist_start``
-while ``bist_mode`` is high, which starts all three controllers. A start is
+A run starts from a BIST_START command, whose controllers start in the cycle
+after the command's start (6.6, rule 1), or on a rising edge of
+``bist_start`` while ``bist_mode`` is high, which starts all three
+controllers. A start is
 refused while CONTROL bit 0 is set or any controller is busy. BIST_STATUS
 shows each controller's busy, done and fail bits, and the done and fail bits
 of the controllers in a run are cleared when it starts. ``bist_done`` is high

@@ -35,12 +35,14 @@ clock gates of release 1.2 replace the registers' enable muxes. The parameter
 set to 4, the value that comes nearest the planned size, and is readable in
 the ID register.
 
-This document describes release 1.3. Release 1.1 added the configuration
+This document describes release 1.4. Release 1.1 added the configuration
 source filter (Readfield-OAM Interface Datasheet, Section 4.1, rule 7) to
 release 1.0 by ECO, and its parts are marked where they are described.
-Release 1.2 added the clock gates (Section 3.15), and release 1.3 holds a
-BIST pin start while a configuration memory command runs (Section 8.2) and
-keeps every examined session less than 2^30 cycles behind NOW (Section 3.12).
+Release 1.2 added the clock gates (Section 3.15), release 1.3 holds a BIST
+pin start while a configuration memory command runs (Section 8.2) and keeps
+every examined session less than 2^30 cycles behind NOW (Section 3.12), and
+release 1.4 starts no probe in the cycle in which the session and template
+BIST starts (Section 3.12).
 
 2 Pipeline
 ==========
@@ -429,7 +431,10 @@ When stream in starts a probe, the generator reads the 512-bit template from
 both template macros at one address and presents beat 0 three cycles later.
 Beat 1 of a probe longer than 64 bytes is zero. The keep bits end at the
 probe's length. The merge writes the session number and TX through the field
-plan.
+plan. The template is read in the cycle after the probe starts, so no probe
+starts in the cycle in which the session and template controller starts,
+whose collars take the macros from the next cycle on. The queued probes that
+have not started are discarded in that cycle.
 
 3.13 Memories and collars
 -------------------------
@@ -631,8 +636,8 @@ starts. ``bist_done`` and ``bist_fail`` give the state of the last run
 
 While a controller runs, its collars select the BIST side. Counter updates and
 delay responses of its unit are dropped and counted in DROPPED, configuration
-accesses to its macros are answered BUSY, and the probe generator stops while
-the session and template controller runs.
+accesses to its macros are answered BUSY, and the probe generator stops from
+the cycle in which the session and template controller starts.
 
 8.3 Cycle budget
 ----------------
