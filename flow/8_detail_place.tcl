@@ -27,6 +27,18 @@ foreach port [get_ports {scan_in* bist_start}] {
 }
 repair_design_rules
 
+# Every port but the clock keeps its buffer. Later timing repair may move a
+# port's loads onto the port net itself, so the port nets are held from here.
+set port_nets {}
+foreach port [get_ports *] {
+    set net [get_nets -of_objects $port]
+    if {[[$block findNet [get_full_name $net]] getSigType] ne "SIGNAL"} continue
+    if {[get_full_name $port] eq "clk"} continue
+    lappend port_nets $net
+}
+set_dont_touch $port_nets
+puts "ports: [llength $port_nets] port nets held"
+
 # ------------------------------------------------------------------------------
 # BIST controllers
 # ------------------------------------------------------------------------------
