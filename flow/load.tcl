@@ -85,10 +85,11 @@ proc repair_design_rules {} {
 
 # Each March C- controller stays in the band of its macro group, the rows of
 # its macros and one pin channel above and below. Every controller cell
-# outside its band is moved two rows inside the band's edge at the same x,
-# so that legalization cannot push it out again, ahead of each legalization,
-# because placement and timing repair both pull cells toward the
-# configuration unit in the middle band. Locked cells stay.
+# outside its band is moved four rows inside the band's edge at the same x,
+# ahead of each legalization, because placement and timing repair both pull
+# cells toward the configuration unit in the middle band. Legalization in the
+# crowded rows beside the middle band has moved cells up to three rows, so
+# two rows were not enough. Locked cells stay.
 proc guide_bist_controllers {} {
     set block       [ord::get_db_block]
     set core        [$block getCoreArea]
@@ -111,8 +112,8 @@ proc guide_bist_controllers {} {
                 set high [expr {max($high, [ord::dbu_to_microns [$box yMax]] + $::pin_channel)}]
             }
         }
-        set low  [expr {max($low, $core_bottom) + 2 * $::row_height}]
-        set high [expr {min($high, $core_top) - 2 * $::row_height}]
+        set low  [expr {max($low, $core_bottom) + 4 * $::row_height}]
+        set high [expr {min($high, $core_top) - 4 * $::row_height}]
 
         set moved 0
         foreach inst [$block getInsts] {
