@@ -358,9 +358,9 @@ signoff: gds views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off command and own checks passed"
 
-# DRC draws beyond the default one. The draw depends on the seed and the die
-# alone. These twelve, picked from the draws of 39 seeds, take 319 of the
-# die's 459 windows with the default one (runs/release_1_3.rst). Each draw
+# DRC draws beyond the default one. These twelve were picked from the draws
+# of 39 seeds on release 1.3's layout, and with the default one they take 321
+# of the die's 459 windows on release 1.4's (runs/release_1_4.rst). Each draw
 # runs in a folder of its own, and make -j runs several at once.
 DRC_SEEDS := 37 21 36 29 18 30 25 34 16 8 5 15
 DRC_JOBS  ?= 3

@@ -33,6 +33,10 @@ Run                    Stage reached     WNS ps    TNS ps  Hold ps   Overflow   
 ``release_1_2``        sign-off, GDS     +72.2     0       +4.8      0 (adjusted)       0     23,152
 ``release_1_3a``       sign-off, GDS     +48.7     0       +4.8      0 (adjusted)       0     23,243
 ``release_1_3``        sign-off, GDS     +48.7     0       +4.8      0 (adjusted)       0     23,243
+``release_1_4a``       sign-off, GDS     n/a       n/a     n/a       n/a                n/a   n/a
+``release_1_4b``       sign-off, GDS     +48.3     0       +4.1      0 (adjusted)       0     23,199
+``release_1_4c``       sign-off, GDS     +58.1     0       +5.7      0 (adjusted)       0     23,131
+``release_1_4``        sign-off, GDS     +58.1     0       +5.7      0 (adjusted)       0     23,131
 =====================  ================  ========  ======  ========  =================  ====  ==========
 
 The records of these runs are ``first_placement.rst``, ``flow_gates.rst`` and
@@ -90,3 +94,13 @@ RTL and constraints with release 1.2's testbench, in which every check but
 the record check passed, and ``release_1_3`` the release run of release 1.3
 from a clean checkout of commit 36490ff. Their record is
 ``release_1_3.rst``.
+
+``release_1_4a`` is ``make signoff`` on the first layout of release 1.4's
+mended RTL, stopped after the electrical check failed on a port without its
+buffer, so its figures were not recorded. ``release_1_4b`` is the layout with
+the port nets held, whose own floorplan check failed on two BIST controller
+cells outside their band, and ``release_1_4c`` the layout with the wider BIST
+guide, which wrote the record. ``release_1_4`` is the release run of release
+1.4 from a clean checkout of commit 5b1ce71, on the same layout as
+``release_1_4c``. Their record is ``release_1_4.rst``, and the DRC count of
+the last two covers the default draw and the seeds listed there.
