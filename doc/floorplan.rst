@@ -104,7 +104,7 @@ stand beside their macros.
 .. figure:: layout_units.png
    :width: 100%
 
-   Units of run ``release_1_3``, with the 21 macros outlined and the seven M7
+   Units of run ``release_1_4``, with the 21 macros outlined and the seven M7
    reservation stripes hatched. Cells of no unit are gray, and fill and taps
    are left out.
 
@@ -165,13 +165,13 @@ placement the flops are cut into 16 vertical strips of equal count, and each
 chain climbs the west half of its strip and returns down the east half, so it
 starts and ends near the scan ports on the south edge. A chain never ends on a
 flop that is fed from an input port. Each scan output is driven by a buffer of
-its own. In release 1.3 the chains hold 1,140 or 1,141 flops.
+its own. In release 1.4 the chains hold 1,140 or 1,141 flops.
 
 6 Hand-off set
 ==============
 
 ``make handoff`` collects the views of the final layout in
-``build/handoff_1.3``. Earlier releases build their sets from their own
+``build/handoff_1.4``. Earlier releases build their sets from their own
 commits. Each run checks the abstract against
 the final DEF and then writes ``manifest.txt``,
 which gives the size in bytes and the SHA-256 of every file. The target fails

@@ -21,8 +21,8 @@ the layout in the Readfield-OAM Floorplan Sheet.
 
 The chip team works from the hand-off set that ``make handoff`` collects
 (Readfield-OAM Floorplan Sheet, Section 6). The figures come from run
-``release_1_3``, ``make signoff`` from a clean checkout of commit 36490ff
-(release 1.3) with 18,245 flops, and from the flow's own reports of that
+``release_1_4``, ``make signoff`` from a clean checkout of commit 5b1ce71
+(release 1.4) with 18,245 flops, and from the flow's own reports of that
 layout, except where a table names release 1.0's run ``release_1_0`` or an
 earlier layout. The outline, pins, grid and clock tree settings of the two
 releases are the same.
@@ -158,7 +158,7 @@ edges.
 ---------------
 
 The block's own static drop is given below for the layout of run
-``release_1_3``, at the typical supply of 0.7 V, with cell powers from the
+``release_1_4``, at the typical supply of 0.7 V, with cell powers from the
 testbench's workload run. The sign-off command adds each macro's Liberty
 internal power to the specification's macro figure, and the project's own check
 (``make ir``) uses the specification's figures alone (2.0 mW for each counter
@@ -170,14 +170,14 @@ are estimates.
 =======================================  ================  ================  ========  ========
 Analysis                                 VDD               VSS               VDD left  VSS left
 =======================================  ================  ================  ========  ========
-Sign-off command, Liberty power added    0.60% (4.2 mV)    0.68% (4.7 mV)    2.40%     2.32%
-Own check, specification's macro powers  0.73% (5.1 mV)    0.81% (5.7 mV)    2.27%     2.19%
+Sign-off command, Liberty power added    0.84% (5.9 mV)    0.89% (6.2 mV)    2.16%     2.11%
+Own check, specification's macro powers  1.03% (7.2 mV)    1.05% (7.4 mV)    1.97%     1.95%
 =======================================  ================  ================  ========  ========
 
-In the own check of run ``release_1_3`` the worst drop lies in the north-east
-of the counter band, at about x = 160 um and y = 207 um. The block draws 74.2
-mW in that run on the workload at TT, of which 43.5 mW is macro power, so the
-chip's 36 instances draw about 2.7 W (estimates). The clock gates of the
+In the own check of run ``release_1_4`` the worst drop lies at a clock leaf
+buffer in the north-east of the counter band, at about x = 148 um and y = 239
+um. The block draws 74.3 mW in that run on the workload at TT, of which 43.5
+mW is macro power, so the chip's 36 instances draw about 2.7 W (estimates). The clock gates of the
 macros (Readfield-OAM Design Specification, Section 3.15) keep a macro's clock
 still in cycles without an access, and the macro figure rests on the
 platform's memory views, which charge every clock edge.
@@ -215,21 +215,21 @@ slew at the pin no larger than the one that this driver gives.
 6.2 Figures
 -----------
 
-The clock figures of run ``release_1_3`` are given below. They are the sign-off
+The clock figures of run ``release_1_4`` are given below. They are the sign-off
 command's own, from extracted wires with the tree propagated.
 
 ===============================================================  ========
 Figure                                                           Value
 ===============================================================  ========
-Mean arrival at the registers, SS                                318.6 ps
-Mean arrival at the registers, TT                                236.8 ps
-Mean arrival at the registers, FF                                190.4 ps
-Clock skew                                                       26.4 ps
-Port register furthest from the mean, SS (limit 44.45 ps)        13.6 ps
-Worst clock slew at a register clock pin, TT (limit 60 ps)       27.3 ps
+Mean arrival at the registers, SS                                333.5 ps
+Mean arrival at the registers, TT                                247.3 ps
+Mean arrival at the registers, FF                                198.4 ps
+Clock skew                                                       33.5 ps
+Port register furthest from the mean, SS (limit 44.45 ps)        8.8 ps
+Worst clock slew at a register clock pin, TT (limit 60 ps)       28.0 ps
 ===============================================================  ========
 
-The flow's finish report of the layout of ``release_1_3`` gives the arrival at
+The flow's finish report of the layout of ``release_1_4`` gives the arrival at
 the register and macro clock pins in each functional scene, midway between
 early and late arrival, from extracted wires. The arrivals at the macros rest
 on the clock pin loads of the typical-only macro views and are estimates.
@@ -237,10 +237,10 @@ on the clock pin loads of the typical-only macro views and are estimates.
 =========  =========  ======  =======  ========  =======
 Scene      Sinks      Pins    Min ps   Mean ps   Max ps
 =========  =========  ======  =======  ========  =======
-func_slow  registers  18,245  294.5    312.3     322.1
-func_slow  macros     37      296.7    312.3     326.0
-func_fast  registers  18,245  177.5    186.2     194.1
-func_fast  macros     37      180.8    189.4     196.2
+func_slow  registers  18,245  316.7    328.2     349.8
+func_slow  macros     37      326.8    332.6     339.5
+func_fast  registers  18,245  186.3    195.0     204.2
+func_fast  macros     37      195.4    199.4     203.7
 =========  =========  ======  =======  ========  =======
 
 The ``clk`` pin, read with the timer on the final database of the layout
@@ -391,7 +391,7 @@ shift at 250 MHz (4.0 ns). The SCANDEF file ``readfield_oam.scandef`` lists
 each chain in shift order from its scan input to its scan output, and notes
 for each chain whether ``scan_out`` returns the data of ``scan_in`` inverted.
 Every scan flop (SDFH) has only an inverting output, so a chain of odd length
-inverts. In the layout of ``release_1_3``, whose flow stitched 18,245 flops,
+inverts. In the layout of ``release_1_4``, whose flow stitched 18,245 flops,
 the chains hold 1,140 or 1,141 flops. The five chains of 1,141 invert and
 the eleven of 1,140 do not.
 
@@ -452,7 +452,7 @@ pins.
 4. Return ``bist_start`` low before ``bist_mode`` is set low.
 
 The three controllers run in parallel, and the specification allows 20,000
-cycles for a run. In run ``release_1_3`` the testbench measured 2,572 cycles
+cycles for a run. In run ``release_1_4`` the testbench measured 2,572 cycles
 for a run over the 21 macros.
 
 12 Estimates and checks not run
@@ -468,9 +468,9 @@ glitch power out, and one set of RC rules serves the slow and the fast corner.
 
 The following were not run or not checked.
 
-* The kit's DRC deck ran on 319 of the die's 459 windows of about 10 um, in
+* The kit's DRC deck ran on 321 of the die's 459 windows of about 10 um, in
   the sign-off command's default draw and twelve more seeds on the layout of
-  release 1.3. The macros are black boxes in
+  release 1.4. The macros are black boxes in
   DRC and LVS, taken as their LEF pins.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and no device was extracted. The kit has no antenna rules.

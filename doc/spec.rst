@@ -29,7 +29,7 @@ GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C), with 21 SRAM macros,
 memory BIST and full scan. It was planned at about 50,000 cells. Release 1.0
 synthesized to 66,812 standard cells (macros not counted), a third more,
 because stream out and the label scanner hold more state than the plan
-counted (Section 11.1), and release 1.3 synthesizes to 61,808, because the
+counted (Section 11.1), and release 1.4 synthesizes to 61,717, because the
 clock gates of release 1.2 replace the registers' enable muxes. The parameter
 ``TS_POSITIONS`` (accepted 4 to 16) sets the number of field inserters. It is
 set to 4, the value that comes nearest the planned size, and is readable in
