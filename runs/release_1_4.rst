@@ -38,8 +38,8 @@ RECORD=1`` in a checkout whose build folder was a copy of the working build.
    GDS and the views and ran the sign-off command with the release bars.
    It gave SIGNOFF PASS with 29 checks passing under the release bars, the
    record check among them, with nothing open and nothing left out, and every
-   own check of the final layout passed, in 32 minutes for the sign-off
-   command (``runs/signoff_excerpt_1_4.txt``). ``make handoff`` then built the
+   own check of the final layout passed. The whole run took 32 minutes
+   (``runs/signoff_excerpt_1_4.txt``). ``make handoff`` then built the
    hand-off set from the same build, with its checks passing.
 
 The final DEF and GDS of the clean checkout equal, byte for byte, those of
