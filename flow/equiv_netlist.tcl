@@ -4,7 +4,8 @@
 
 # EQUIV_NETLIST names the copy. The RTL ties the scan outputs low and the
 # chains drive them after stitching, so they are compared in no mode and are
-# taken off the copy, as they are off the reference.
+# taken off the copy, as they are off the reference. The flow holds the port
+# nets, so each is released first.
 
 source flow/settings.tcl
 
@@ -13,6 +14,7 @@ read_db $results/8_detail_place.odb
 set block [ord::get_db_block]
 foreach term [$block getBTerms] {
     if {[string match {scan_out\[*\]} [$term getName]]} {
+        [$term getNet] setDoNotTouch 0
         $term disconnect
         odb::dbBTerm_destroy $term
     }
