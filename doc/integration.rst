@@ -22,7 +22,7 @@ the layout in the Readfield-OAM Floorplan Sheet.
 The chip team works from the hand-off set that ``make handoff`` collects
 (Readfield-OAM Floorplan Sheet, Section 6). The figures come from run
 ``release_1_4``, ``make signoff`` from a clean checkout of commit 5b1ce71
-(release 1.4) with 18,245 flops, and from the flow's own reports of that
+(the layout of release 1.4) with 18,245 flops, and from the flow's own reports of that
 layout, except where a table names release 1.0's run ``release_1_0`` or an
 earlier layout. The outline, pins, grid and clock tree settings of the two
 releases are the same.

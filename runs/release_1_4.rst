@@ -17,7 +17,8 @@ clock, memories and floorplan are release 1.3's, and the whole block was
 implemented again from synthesis. The first two layouts of the change showed
 two faults of the flow, which was mended as Section 4 describes.
 
-Four runs were made. The first three ran ``make signoff SIGNOFF_JOBS=8
+Four runs were made, and the last was repeated at the release commit. The
+first three ran ``make signoff SIGNOFF_JOBS=8
 RECORD=1`` in a checkout whose build folder was a copy of the working build.
 
 1. ``release_1_4a``: the layout of commit ea78c07 (mended RTL, new bench,
@@ -39,8 +40,16 @@ RECORD=1`` in a checkout whose build folder was a copy of the working build.
    It gave SIGNOFF PASS with 29 checks passing under the release bars, the
    record check among them, with nothing open and nothing left out, and every
    own check of the final layout passed. The whole run took 32 minutes
-   (``runs/signoff_excerpt_1_4.txt``). ``make handoff`` then built the
-   hand-off set from the same build, with its checks passing.
+   ``make handoff`` then built the hand-off set from the same build, with
+   its checks passing.
+5. CI's equivalence step failed at commit 5b1ce71, because the script that
+   takes the scan outputs off the placed netlist could not disconnect the
+   port nets that the flow now holds. Commit df5cb85 releases them first and
+   changes nothing else that the layout or the sign-off command reads.
+   ``signoff run --release -j 8`` at that commit on the build of step 4 gave
+   SIGNOFF PASS with 29 checks, nothing open and nothing left out, in
+   28 minutes (``runs/signoff_excerpt_1_4.txt``). Release 1.4
+   is commit df5cb85.
 
 The final DEF and GDS of the clean checkout equal, byte for byte, those of
 ``release_1_4c`` (SHA-256 ``888cfb7f`` for the DEF and ``a038d8b4`` for the
@@ -211,6 +220,8 @@ The other 138 windows were not checked.
 
 * ``release_1_4a`` failed the electrical check and ``release_1_4b`` the own
   floorplan check (Section 4). Both are mended in the flow.
+* CI failed at commit 5b1ce71 in its equivalence step (Section 1, step 5),
+  and passed at commit df5cb85.
 * The pin starts 5 and 6 cycles after the release are refused, because
   CONTROL is still set, so only the later delays meet queued probes with a
   pin start. After a pin start the bench allows seven beats that hold output

@@ -102,5 +102,6 @@ the port nets held, whose own floorplan check failed on two BIST controller
 cells outside their band, and ``release_1_4c`` the layout with the wider BIST
 guide, which wrote the record. ``release_1_4`` is the release run of release
 1.4 from a clean checkout of commit 5b1ce71, on the same layout as
-``release_1_4c``. Their record is ``release_1_4.rst``, and the DRC count of
+``release_1_4c``, with ``signoff run --release`` repeated on its build at the
+release commit df5cb85. Their record is ``release_1_4.rst``, and the DRC count of
 the last two covers the default draw and the seeds listed there.
